@@ -1,0 +1,386 @@
+================================
+SLRX receive engine: plan
+================================
+
+``slrx`` is the NR sidelink layer-2 receive engine of a V2X handset modem. It sits between
+the sidelink transport-block decoder and the PDCP/host fabric, and is one flat block on
+ASAP7 with eight SRAM macros, clocked at 860.16 MHz. The ports, registers and rules that
+can be seen from outside are in ``interface.rst``. This page describes how the engine is
+built: units, the lookup round, memories, clocks and resets, and the floorplan.
+
+Data flow
+=========
+
+A transport block enters on the ingress stream in the decoder clock domain and crosses
+into the core domain through a dual-clock FIFO. The parser walks the SL-SCH subheader and
+the MAC subheaders, forms the key of each data subPDU and sends a header record to lookup,
+while the payload, aligned to byte 0 of the subPDU, waits in a 16-entry staging FIFO.
+Lookup finds or allocates the context and reads its state. Reassembly decodes the RLC
+header, decides what the segment does to the context, and writes the payload into 64-byte
+cells, chained through the link macro. A completed SDU, and every drop, goes to the
+completion queue. Egress walks each completed chain, XORs the keystream from the cipher
+and sends the PDU with its descriptor.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
+   * - ``slrx``
+     - all
+     - top: reset synchronizers, memories and units
+   * - ``slrx_ingress_fifo``
+     - dec, core
+     - 8 entries of 169 bits in flops, Gray pointers; block closing on a decoder reset
+       and block discard after a core reset
+   * - ``slrx_parser``
+     - core
+     - SL-SCH and MAC subheaders, key, header record, 16-lane byte rotator, staging FIFO
+   * - ``slrx_lookup``
+     - core
+     - set hash, tag read and compare, hit-way encode, pseudo-LRU, victim, state macro
+       slots, context bypass, install and flush sequencing
+   * - ``slrx_reassembly``
+     - core
+     - RLC header, context state update, COUNT, second byte rotator, payload writes with
+       read-merge-write of the boundary word, bank arbitration
+   * - ``slrx_cell_pool``
+     - core
+     - free list in the link macro, head and tail in flops, link macro arbitration
+   * - ``slrx_sweep``
+     - core
+     - tick counter, t-Reassembly expiry, one context a round
+   * - ``slrx_egress``
+     - core
+     - completion queue, chain walk, bank reads, keystream alignment and XOR,
+       descriptor queue, key macro port
+   * - ``slrx_cipher``
+     - core
+     - AES-128 encryption with on-the-fly key expansion, ``CIPHER_COLUMNS`` S-box columns
+   * - ``slrx_register_port``
+     - reg
+     - four-phase port, request and acknowledge crossing
+   * - ``slrx_control``
+     - core
+     - registers, commands, counters
+   * - ``slrx_sram_64x256``, ``slrx_sram_256x128``, ``slrx_sram_256x32``
+     - core
+     - macro wrappers
+   * - ``slrx_clock_gate``, ``slrx_sync``, ``slrx_reset_sync``
+     -
+     - clock gate, two-flop synchronizer and reset synchronizer wrappers
+
+Unit interfaces
+===============
+
+Signals between units are listed where they cross between modules that are written and
+tested apart. Every valid/ready pair follows the AXI4-Stream rule. Widths are in bits.
+
+Ingress FIFO to parser
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``fifo_valid``, ``fifo_ready``
+     - 1, 1
+     - beat handshake
+   * - ``fifo_data``, ``fifo_keep``, ``fifo_last``, ``fifo_user``
+     - 128, 16, 1, 24
+     - the ingress beat as received
+   * - ``fifo_abort``
+     - 1
+     - with ``fifo_last``: the block was cut by a decoder reset; data and keep are 0
+   * - ``pool_ready``
+     - 1
+     - from the cell pool: the pool is initialized; the FIFO carries it into the decoder
+       domain for ``in_tready``
+
+Parser to lookup and reassembly
+-------------------------------
+
+One header record for every data subPDU, and its payload beats in a separate stream.
+A record is issued once the first 8 payload bytes (or all of them, if fewer) are in.
+A record with length 0 has no payload beats. Every other record is followed by the
+payload beats of its subPDU, ``min(L, bytes received)`` bytes, the last with
+``pay_last``, and also ``pay_truncated`` when the block ended early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``hdr_valid``, ``hdr_ready``
+     - 1, 1
+     - record handshake
+   * - ``hdr_key``
+     - 54
+     - ``{source, destination, LCID}``
+   * - ``hdr_length``
+     - 16
+     - L of the subPDU
+   * - ``hdr_head``
+     - 64
+     - payload bytes 0 to 7, byte 0 in bits 7:0; bytes past L are 0
+   * - ``pay_valid``, ``pay_ready``
+     - 1, 1
+     - payload beat handshake
+   * - ``pay_data``
+     - 128
+     - subPDU bytes, byte 0 of the subPDU in bits 7:0 of its first beat
+   * - ``pay_count``
+     - 5
+     - bytes in the beat, 1 to 16 (0 only on a truncated last beat)
+   * - ``pay_last``, ``pay_truncated``
+     - 1, 1
+     - last beat of the subPDU; the subPDU was cut short
+   * - ``ev_block``, ``ev_block_malformed``, ``ev_subpdu_skipped``
+     - 1 each
+     - one-cycle event pulses for the counters
+
+Control to lookup
+-----------------
+
+``cmd_valid`` stays high, with the other ``cmd_`` signals stable, until the one-cycle
+``cmd_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cmd_valid``, ``cmd_done``
+     - 1, 1
+     - command request and completion
+   * - ``cmd_op``
+     - 2
+     - 1 install, 2 flush
+   * - ``cmd_key``
+     - 54
+     - key of the install
+   * - ``cmd_config``
+     - 20
+     - LINK_CONFIG bits 19:0
+   * - ``cmd_keyed``
+     - 1
+     - LINK_CONFIG bit 31
+   * - ``cmd_count``
+     - 32
+     - reference COUNT
+   * - ``cmd_cipher_key``
+     - 128
+     - KEY0 to KEY3, key byte 0 in bits 127:120
+   * - ``cmd_result``
+     - 10
+     - ``{evicted, hit, index}`` of the install
+   * - ``cfg_default``
+     - 20
+     - DEFAULT_CONFIG bits 19:0
+   * - ``cfg_tick_divider``
+     - 20
+     - TICK_DIVIDER
+   * - ``ev_lookup``, ``ev_hit``, ``ev_evict``
+     - 1 each
+     - event pulses for the counters
+
+Context pipeline to egress
+--------------------------
+
+The completion queue takes one entry per descriptor. Drops carry no chain: the unit that
+drops an SDU frees its cells itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cq_valid``, ``cq_ready``
+     - 1, 1
+     - entry handshake
+   * - ``cq_status``, ``cq_index``, ``cq_key``
+     - 4, 8, 54
+     - descriptor fields
+   * - ``cq_length``, ``cq_count``, ``cq_keyed``
+     - 16, 32, 1
+     - descriptor fields
+   * - ``cq_head``, ``cq_tail``
+     - 8, 8
+     - first and last cell of a delivered PDU
+   * - ``cq_bearer``, ``cq_direction``, ``cq_pdcp_sn18``
+     - 5, 1, 1
+     - cipher inputs; ``cq_pdcp_sn18`` gives a 3-byte PDCP header
+   * - ``busy_index``, ``busy_hit``
+     - 8, 1
+     - query: ``busy_hit`` is 1 in the same cycle when a queue entry or the egress reader
+       holds context ``busy_index``
+   * - ``bank_rd_req``, ``bank_rd_bank``, ``bank_rd_addr``, ``bank_rd_gnt``
+     - 1, 2, 8, 1
+     - payload bank read request; granted in the same cycle unless the writer uses
+       that bank
+   * - ``bank_rd_data``
+     - 128
+     - read data, in the cycle after the grant
+   * - ``link_rd_req``, ``link_rd_addr``, ``link_rd_gnt``
+     - 1, 8, 1
+     - link macro read request, granted in the same cycle by the cell pool
+   * - ``link_rd_next``
+     - 8
+     - next cell, in the cycle after the grant
+   * - ``free_valid``, ``free_ready``, ``free_head``, ``free_tail``
+     - 1, 1, 8, 8
+     - return of a delivered chain to the free list
+   * - ``key_wr_valid``, ``key_wr_ready``, ``key_wr_index``, ``key_wr_data``
+     - 1, 1, 8, 128
+     - key macro write of an install
+
+Lookup
+======
+
+The set is the XOR of the nine 6-bit slices of the key: ``set = key[5:0] ^ key[11:6] ^ ...
+^ key[53:48]``. Way ``w`` of a set occupies bits ``64w+53 : 64w`` of the tag word (the key;
+bits ``64w+63 : 64w+54`` are spare and written 0). Valid bits (256) and the tree
+pseudo-LRU (three bits a set) are in flops. Node 0 of the tree points to the pair that
+holds the victim (0 for ways 0 and 1), node 1 to the victim within ways 0 and 1, node 2
+within ways 2 and 3. An access sets the nodes on its path to point away from its way.
+
+One lookup starts every 4 core cycles, in fixed slots. The key is registered in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - tag macro
+     - flops
+     - state macro
+   * - 0
+     - read the set
+     - valid bits and pseudo-LRU read
+     - record write-back
+   * - 1
+     - data out; compare 4 ways, encode the hit way, register
+     -
+     - sweep write, else record write-back
+   * - 2
+     - write the set back (new key on a miss)
+     - pseudo-LRU and valid update
+     - lookup read of the context
+   * - 3
+     - free
+     -
+     - sweep read
+
+The tag write-back lands at the end of cycle 2, three cycles after the key register, so
+the next lookup, four cycles later, reads the updated set and pseudo-LRU without a bypass.
+The lookup latency, from the key register to the tag write-back, is 3 cycles against a
+limit of 6.
+
+A context's state is read once per PDU in cycle 2 and written once, when the PDU's payload
+has been written. Between the two the PDU is a record in flight; at most two are in flight.
+A lookup that hits a context with a record in flight takes the newest record's final state
+in place of the macro's (the context bypass). Reassembly handles records strictly in order
+and resolves the bypass when it starts a record, against the final outcome of the record
+before it, so a dropped predecessor is seen. A miss whose victim has a record in flight
+waits until the record retires.
+
+The sweep reads in cycle 3 and writes in cycle 1 of the next round, so its read and write
+fall between two lookup reads. It skips a context with a record in flight, including the
+one made in cycle 2 of the same round. A lookup whose victim is the sweep's context sees
+the sweep's write before its own read.
+
+State word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - open
+     - 1
+     - an SDU is being reassembled
+   * - rlc_sn
+     - 12
+     - RLC SN of the open SDU
+   * - next_so
+     - 14
+     - bytes held of the open SDU
+   * - head, tail
+     - 8, 8
+     - first and last cell of the open SDU
+   * - open_tick
+     - 12
+     - tick in which the SDU opened
+   * - pdcp_sn
+     - 18
+     - PDCP SN of the open SDU, from its first segment
+   * - rlc_sn12, pdcp_sn18, bearer, direction, t_reassembly
+     - 1, 1, 5, 1, 12
+     - configuration
+   * - keyed
+     - 1
+     - a cipher key is installed
+   * - ref_valid, ref_count
+     - 1, 32
+     - reference COUNT
+
+The word holds 127 bits of 128.
+
+Cells
+=====
+
+A cell is 64 bytes. Word ``w`` of cell ``c`` is address ``c`` of payload bank ``w``, so a
+PDU's beats run across banks 0 to 3 in turn. Link entry ``c`` holds the next cell of the
+chain. At any time each cell belongs to exactly one owner: the free list, one context's open
+SDU, a complete SDU being written, the completion queue or the egress reader. The free list
+is a chain in the link macro with its head and tail in flops; a whole chain is returned with
+one link write.
+
+Cipher
+======
+
+The datapath does one AES round per cycle with ``CIPHER_COLUMNS`` = 4 (16 S-boxes, plus 4
+in the key expansion), giving 11 cycles per 128-bit keystream block. With 2 columns a round
+takes 2 cycles, and a block 22. The keystream is aligned to the PDCP header length (2 or 3
+bytes) before the XOR.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - setup uncertainty
+   * - ``clk_core``
+     - 860.16 MHz (28 x 30.72 MHz)
+     - 1162.574 ps
+     - 34.88 ps
+   * - ``clk_dec``
+     - 491.52 MHz (16 x 30.72 MHz)
+     - 2034.505 ps
+     - 61.04 ps
+   * - ``clk_reg``
+     - 100 MHz
+     - 10 ns
+     - 300 ps
+
+The three clocks are asynchronous to each other. The only crossings are the ingress FIFO
+pointers and the reset-state signals beside them, the register request and acknowledge,
+and the reset synchronizers. Hold uncertainty is 8 ps on every clock.
+
+Each reset is asserted asynchronously and released by the domain's reset synchronizer.
+Datapath registers have no reset; control registers reset synchronously from the
+synchronized reset, so every flop but those of the reset synchronizers has a scan twin.
