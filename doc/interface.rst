@@ -191,8 +191,10 @@ A transport block is one AXI4-Stream packet, from its first beat to the beat wit
 ``in_tlast``. Every beat but the last carries 16 bytes, with ``in_tkeep`` all ones. The last
 beat carries 1 to 16 bytes, with ``in_tkeep`` set from bit 0 upwards. The engine reads the
 length of a beat as the number of ``in_tkeep`` bits set from bit 0 without a gap. A beat
-other than the last that carries fewer than 16 bytes ends the block: the subPDU in progress
-is dropped as truncated and the rest of the packet is discarded.
+other than the last that carries fewer than 16 bytes ends the block: its bytes up to the
+gap are parsed as the last bytes of the block, a subPDU that they leave incomplete is
+dropped as truncated, the block is counted once in ``BLOCKS_MALFORMED``, and the rest of
+the packet is discarded.
 
 ``in_tuser`` is read on the first beat of a block only: bits 7:0 are the SCI's layer-1
 source ID and bits 23:8 its layer-1 destination ID.
@@ -202,7 +204,8 @@ SL-SCH MAC PDU
 
 The block starts with the 4-byte SL-SCH subheader: byte 0 holds V in bits 7:4 and R in
 bits 3:0, bytes 1 and 2 hold the 16-bit SRC and byte 3 the 8-bit DST. A block whose V is
-not 0, or which is shorter than 4 bytes, is malformed: it is counted and discarded whole.
+not 0, or which is shorter than 4 bytes, is malformed: it is counted in
+``BLOCKS_MALFORMED`` and discarded whole. ``BLOCKS`` counts every block, malformed or not.
 
 MAC subPDUs follow. Each starts with a subheader whose first byte holds R (bit 7),
 F (bit 6) and LCID (bits 5:0). With F = 0 the next byte is an 8-bit L; with F = 1 the next
@@ -334,7 +337,9 @@ PDU completes, in the order in which the PDUs of the context complete.
 ``COUNT[31:0] || BEARER[4:0] || DIRECTION || 0^26 || 0^64`` and each following block adds 1
 to its low 64 bits. Ciphered byte ``j`` (counting from the first byte after the PDCP header)
 is XORed with byte ``j`` of the keystream, byte 0 being the most significant byte of the
-first AES output block.
+first AES output block. The keystream has one block for every 16 bytes of the PDU that
+follow the header, so the low 64 bits never carry into the upper half. The test data of
+128-EEA2 in 3GPP TS 33.401, Annex C, apply, because 128-NEA2 is the same algorithm.
 
 Contexts
 ========
@@ -393,7 +398,8 @@ Egress
 
 Every PDU, delivered or dropped, gets one descriptor, and so does every eviction of a valid
 context. Descriptors are issued in completion order. The descriptor of a delivered PDU is
-offered no later than its first data beat, and its data beats follow in order. A delivered
+offered at least one cycle before its first data beat, and its data beats follow in
+order. Bytes of a beat whose ``eg_tkeep`` bit is 0 are driven 0. A delivered
 PDU is sent with byte 0 at ``eg_tdata[7:0]`` of its first beat; every beat but the last
 carries 16 bytes, and ``eg_tkeep`` is set from bit 0 upwards. The two channels are
 independent: the fabric must not make ``eg_tready`` wait for a descriptor transfer, or
@@ -480,8 +486,10 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The engine raises ``reg_
 takes several register clock cycles, because every register lives in the core domain. A
 write to ``COMMAND`` is acknowledged when the command has finished.
 
-Reads of an unmapped address return 0, and writes to it or to a read-only register are
-acknowledged and ignored.
+Reads of an unmapped address, of ``COMMAND`` and of any register during a write return 0,
+and writes to an unmapped address or to a read-only register are acknowledged and
+ignored. A write to ``COMMAND`` of a value other than 1 or 2 is acknowledged at once.
+``COMMAND_RESULT`` changes only when an install finishes.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +642,9 @@ stays 0 while ``rst_reg_n`` is asserted.
      - Every context, counter, queue and register of the core domain is cleared, and the
        cell pool is rebuilt (256 cycles). ``in_tready`` is 0 until both sides are out of
        reset and the pool is ready. If the decoder was in the middle of a block, the rest of
-       that block, through ``in_tlast``, is accepted and discarded. Register accesses wait
-       until the core is out of reset.
+       that block, through ``in_tlast``, is accepted and discarded. A register access that
+       was waiting for the core, or was in progress, is served from its start after the
+       release, so a ``COMMAND`` write runs after the reset.
    * - ``rst_reg_n``
      - The register side returns to idle. A command that the core is running is finished
        but not acknowledged, so no acknowledge of an old access completes a new one. The
