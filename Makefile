@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = build/slrx
+THREADS = 8
+DESIGN_JSON ?= design.json
+
+# Cells kept out of the netlist, each with its reason. This list replaces the platform's, so the
+# fractional drives (xp33, xp5, xp67) stay in, because the die is priced by area.
+# DFFHQx4, DFFLQx4: Q-output flops with no scan twin (SDFH and SDFL have only QN)
+DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+# SLVT scan flops: the kit update bans them
+DONT_USE += SDFH*_ASAP7_75t_SL SDFL*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	WORK_HOME=$(CURDIR)/$(BUILD) RESULTS_DIR=$(CURDIR)/$(BUILD) \
+	LOG_DIR=$(CURDIR)/$(BUILD)/logs REPORTS_DIR=$(CURDIR)/$(BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS)
+
+RTL = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+# slow-corner Liberty as the platform lists it, for the own stages
+export SLOW_LIBS := $(shell $(ORFS) -s print-LIB_FILES 2>/dev/null | sed -n 's/^LIB_FILES: //p')
+export DONT_USE
+export BUILD
+export THREADS
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+stage = mkdir -p $(BUILD)/logs && ( time $(OPENROAD) $(1) ) 2>&1 | tee $(BUILD)/logs/$(basename $(notdir $(1))).log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-bad clean
+
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/3_scan.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/1_synth.odb: $(RTL) $(DESIGN_JSON) flow/config.mk flow/synth.tcl flow/synth_canonicalize.tcl flow/clock_gate.v constraints/func.sdc
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl
+	$(call stage,flow/floorplan.tcl)
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+	$(call stage,flow/pdn.tcl)
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_pdn.odb flow/scan.tcl
+	$(call stage,flow/scan.tcl)
+
+$(BUILD)/3_place.odb: $(BUILD)/3_scan.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc
+	$(call stage,flow/place.tcl)
+	klayout -zz -rd source=$(BUILD)/3_place.def -rd target=$(BUILD)/3_place.png -r scripts/layout_image.py
+
+# flow checks on the placed database, in both modes
+ci-flow: $(BUILD)/3_place.odb
+	PLACED_DB=$(BUILD)/3_place.odb SDC=constraints/func.sdc UNCONSTRAINED=1 $(OPENROAD) scripts/check_flow.tcl
+	PLACED_DB=$(BUILD)/3_place.odb SDC=constraints/shift.sdc UNCONSTRAINED=0 $(OPENROAD) scripts/check_flow.tcl
+
+check-floorplan: $(BUILD)/3_place.odb
+	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# a pin on the south edge must fail the check
+check-floorplan-bad:
+	mkdir -p $(BUILD)/logs
+	! CHECK_DEF=tests/cases/south_pin.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	grep "FAIL pins: in_tvalid is on the south edge" $(BUILD)/logs/check_floorplan_bad.log
+
+clean:
+	rm -rf $(BUILD)
+
+include tb/tb.mk

@@ -1,0 +1,70 @@
+include = "signoff/slrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/slrx/1_2_yosys.v"
+odb = "build/slrx/3_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs: kit views, the project's own models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_ingress_fifo.write_binary*", "u_ingress_fifo.read_binary*"]
+reason = "ingress FIFO Gray pointers; synthesis merges each pointer's top bit with the binary count's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.dec_down*", "u_ingress_fifo.dec_echo*", "u_ingress_fifo.core_down*", "u_ingress_fifo.core_echo*", "u_ingress_fifo.pool_ready_core*"]
+reason = "ingress FIFO reset handshake and cell pool readiness, single levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.entry*.word*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.access_req*", "u_control.access_ack*"]
+reason = "register access request and acknowledge levels, four-phase"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_we*", "u_register_port.access_addr*", "u_register_port.access_wdata*", "u_control.access_rdata*"]
+reason = "register access fields, held while the request or acknowledge level is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dec_n", "rst_reg_n"]
+reason = "resets assert asynchronously and release through each domain's reset synchronizer"
+
+# scan, inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow; test_mode and scan_en are low in functional operation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses clock domains"
