@@ -308,10 +308,13 @@ Each context reassembles one SDU at a time, with its segments in SO order.
 A dropped segment and a dropped SDU get one descriptor each. The length of a drop
 descriptor is the number of SDU data bytes discarded (for a dropped open SDU, the bytes it
 held). An SDU is limited by the cell buffer: 256 cells of 64 bytes, shared by every context.
-When no cell is free for a segment's data, the segment and the SDU that it belongs to are
-dropped with status no buffer.
+When no cell is free for a segment's data and no chain is being returned, the segment and
+the SDU that it belongs to are dropped with status no buffer; while a chain is being
+returned the segment waits for it. A truncated subPDU leaves the context as it was,
+including an open SDU that the subPDU would otherwise have superseded.
 
-An open SDU expires when it has been open for t-Reassembly: the sweep visits every context
+An open SDU expires when it has been open for t-Reassembly. The sweep visits the contexts
+in increasing index: the sweep visits every context
 once each 256 lookup rounds (1,024 core cycles) and drops an SDU whose age in ticks is at
 least the context's t-Reassembly (status expired). A tick is ``TICK_DIVIDER + 1`` core
 cycles; the age is counted from the tick in which the first segment was accepted, modulo
@@ -350,7 +353,8 @@ whose key is held uses that context (a hit). A miss takes the least recently use
 the set (tree pseudo-LRU). If that way holds a valid context, the context is evicted: its
 open SDU, if any, is freed, and one descriptor with status evicted reports the old key,
 whether it had a cipher key, its reference COUNT and the bytes freed. The new context
-starts with ``DEFAULT_CONFIG``, no cipher key and no reference, so its PDUs are delivered
+starts with ``DEFAULT_CONFIG`` as it stands when its lookup completes, no cipher key and no
+reference, so its PDUs are delivered
 as received with status unkeyed.
 
 A key install (``COMMAND`` = 1) looks up the key in ``LINK_SRC``, ``LINK_DST`` and
@@ -362,8 +366,13 @@ SDU is dropped with status flushed. The install then writes ``LINK_CONFIG``, the
 COUNT ``LINK_COUNT`` and, if ``LINK_CONFIG[31]`` is set, the key ``KEY0`` to ``KEY3``.
 With ``LINK_CONFIG[31]`` clear the context has no key and its PDUs are delivered unkeyed.
 
+The steps of an install are issued in this order: the eviction descriptor, if any; the
+wait; the flushed descriptor, if any; the key write; the state write. The command finishes
+with the state write.
+
 A flush (``COMMAND`` = 2) stops new lookups, lets the PDUs in reassembly complete, drops
-every open SDU with status flushed, and then invalidates every context.
+every open SDU with status flushed, in increasing context index from where the sweep
+stands, and then invalidates every context.
 
 Ordering and shared resources
 =============================
@@ -618,7 +627,8 @@ ignored. A write to ``COMMAND`` of a value other than 1 or 2 is acknowledged at 
 Counters are 32 bits, wrap, and are cleared only by ``rst_core_n``. ``WRITE_CYCLES``
 divided by ``WRITE_BEATS`` gives the core cycles per payload write while reassembly is
 fed, so the input's own rate does not enter it; the staging FIFO is empty in the cycles it
-leaves out.
+leaves out. Only beats of a PDU that is being written are counted (a complete SDU, a first
+segment, or a matching middle or last segment), up to the point where it runs out of cells.
 
 Resets
 ======

@@ -290,7 +290,16 @@ A lookup that hits a context with a record in flight takes the newest record's f
 in place of the macro's (the context bypass). Reassembly handles records strictly in order
 and resolves the bypass when it starts a record, against the final outcome of the record
 before it, so a dropped predecessor is seen. A miss whose victim has a record in flight
-waits until the record retires.
+waits until the record retires. The two records in flight include the one waiting for the
+writer. The writer builds each record's chain as its beats arrive and decides the outcome
+at the last beat.
+
+A lookup that cannot be accepted in cycle 2 repeats its round. It waits when two records
+are in flight, when the writer has not taken the previous record, or when its victim has a
+record in flight. Each repeat adds 4 cycles to the latency reported in
+``LOOKUP_LATENCY_MAX``, which saturates at 15. With at most two records in flight, the tree
+pseudo-LRU never names a way that has a record in flight, so the victim wait is a guard
+that no input reaches.
 
 The sweep reads in cycle 3 and writes in cycle 1 of the next round, so its read and write
 fall between two lookup reads. It skips a context with a record in flight, including the
@@ -306,42 +315,44 @@ State word
    * - field
      - bits
      - meaning
-   * - open
-     - 1
-     - an SDU is being reassembled
-   * - rlc_sn
-     - 12
-     - RLC SN of the open SDU
    * - next_so
-     - 14
-     - bytes held of the open SDU
+     - 14:0
+     - bytes held of the open SDU; 0 when no SDU is open
+   * - rlc_sn
+     - 26:15
+     - RLC SN of the open SDU
    * - head, tail
-     - 8, 8
+     - 34:27, 42:35
      - first and last cell of the open SDU
    * - open_tick
-     - 12
-     - tick in which the SDU opened
+     - 54:43
+     - tick in which the first segment was written
    * - pdcp_sn
-     - 18
+     - 72:55
      - PDCP SN of the open SDU, from its first segment
-   * - rlc_sn12, pdcp_sn18, bearer, direction, t_reassembly
-     - 1, 1, 5, 1, 12
-     - configuration
+   * - pdcp_dc
+     - 73
+     - D/C bit of the open SDU
+   * - configuration
+     - 93:74
+     - ``LINK_CONFIG`` bits 19:0
    * - keyed
-     - 1
+     - 94
      - a cipher key is installed
    * - ref_valid, ref_count
-     - 1, 32
+     - 95, 127:96
      - reference COUNT
 
-The word holds 127 bits of 128.
+``next_so`` has 15 bits because one SDU can hold all 16,384 bytes of the cell buffer.
 
 Cells
 =====
 
 A cell is 64 bytes. Word ``w`` of cell ``c`` is address ``c`` of payload bank ``w``, so a
 PDU's beats run across banks 0 to 3 in turn. Link entry ``c`` holds the next cell of the
-chain. At any time each cell belongs to exactly one owner: the free list, one context's open
+chain in bits 7:0; bits 31:8 are written 0. The link port serves, in this order, the link
+write that appends a cell (the cycle after the pop), the prefetch of the free list head's
+successor, a chain return and an egress read. A pop needs no port. At any time each cell belongs to exactly one owner: the free list, one context's open
 SDU, a complete SDU being written, the completion queue or the egress reader. The free list
 is a chain in the link macro with its head and tail in flops; a whole chain is returned with
 one link write.
