@@ -414,8 +414,9 @@ carries 16 bytes, and ``eg_tkeep`` is set from bit 0 upwards. The two channels a
 independent: the fabric must not make ``eg_tready`` wait for a descriptor transfer, or
 ``eg_desc_tready`` wait for a data transfer.
 
-A data PDU of a keyed context is delivered at one beat per 11 core cycles, the keystream
-rate. Other PDUs are delivered at up to one beat per cycle.
+A data PDU of a keyed context is delivered at one beat per keystream block: 21 core
+cycles in this build, which has 2 cipher columns (11 with 4). Other PDUs are delivered at
+up to one beat per cycle.
 
 Descriptor
 ----------

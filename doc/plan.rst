@@ -361,9 +361,34 @@ Cipher
 ======
 
 The datapath does one AES round per cycle with ``CIPHER_COLUMNS`` = 4 (16 S-boxes, plus 4
-in the key expansion), giving 11 cycles per 128-bit keystream block. With 2 columns a round
-takes 2 cycles, and a block 22. The keystream is aligned to the PDCP header length (2 or 3
-bytes) before the XOR.
+in the key expansion), giving 11 cycles per 128-bit keystream block: one cycle loads the
+block XOR the key and ten cycles run the rounds. With 2 columns a round takes 2 cycles, on
+8 S-boxes and a 64-bit holding register, and a block 21. The key expansion keeps its 4
+S-boxes in both cases and restarts from the cipher key for every block. The keystream is
+aligned to the PDCP header length (2 or 3 bytes) before the XOR.
+
+The parameter was set after the first synthesis of the whole design, which is
+``make synth`` at the slow corner with the flow's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CIPHER_COLUMNS``
+     - synthesized cells
+     - cell area (Liberty, macros included)
+     - keystream block
+   * - 4
+     - 51,925
+     - 16,632 um2
+     - 11 cycles
+   * - 2
+     - 49,648
+     - 16,413 um2
+     - 21 cycles
+
+Two columns come nearest the planned 48,000 cells, so the design is built with
+``CIPHER_COLUMNS`` = 2. Keyed data PDUs are then delivered at one beat per 21 cycles,
+within the 11 to 22 cycles that the requirements accept for 0.5 to 1 round per cycle.
 
 Clocks and resets
 =================

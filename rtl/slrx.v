@@ -36,7 +36,7 @@ module slrx (
   output wire [15:0]  scan_out
 );
 
-  parameter CIPHER_COLUMNS = 4;
+  parameter CIPHER_COLUMNS = 2;
 
   // scan chains are stitched after placement
   assign scan_out = 16'd0;
