@@ -1,0 +1,255 @@
+=================================
+SLRX receive engine: verification
+=================================
+
+The engine is verified at its ports by one self-checking testbench, ``tb/slrx_tb.sv``
+(top module ``slrx_tb``, instance ``dut``), written from ``interface.rst`` alone. Expected
+results come from a transaction-level reference model, ``model/slrx_model.py``, which turns
+the scenario of each run (``model/slrx_cases.py``) into input and expected-output files
+under ``tests/cases/<run>/``. The bench reads them with ``$readmemh`` and needs no other
+input. It drives ``clk_core`` at the period given by ``+period_ns``, ``clk_dec`` at
+2.034505 ns and ``clk_reg`` at 10 ns, and keeps ``scan_en``, ``test_mode`` and ``scan_in``
+at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - action
+   * - ``make model-selftest``
+     - AES-128, 128-NEA2 known answers and the COUNT rule in the model
+   * - ``make cases``
+     - regenerates ``tests/cases`` from the model, with a fixed seed per run
+   * - ``make bench``
+     - builds the bench with Verilator (``--binary --timing``) on the RTL of
+       ``design.json`` and runs every run
+
+Reference model
+===============
+
+The model holds the state that the ports and registers reveal: the 64 x 4 tag table with
+its tree pseudo-LRU, each context's configuration, key, reference COUNT and open SDU, the
+counters and the number of free cells. It parses each transport block from its bytes as
+the engine must (SL-SCH subheader, MAC subheaders, RLC header, PDCP header), so malformed
+and truncated input is judged from the same bytes that the bench sends. AES-128 and
+128-NEA2 are written out in the model. ``make model-selftest`` checks them against the
+AES known answer of "Advanced Encryption Standard (AES)", appendix C.1, and against test
+sets 1 to 3 of the 128-EEA2 test data in 3GPP TS 33.401, "Security architecture",
+annex C.1, and checks the COUNT rule on the cases of
+review finding R5.
+
+The scenario builder keeps a sender for each PDCP entity that ciphers its PDUs with the
+COUNT the peer uses, and asserts that the model recovers the plain text wherever the
+engine must. A scenario that would make an outcome depend on timing the specification
+leaves free (for example a no-buffer drop that depends on when egress returns cells) is
+refused by the model, so every expected file is exact. A register step that changes what a
+lookup does (a write of ``DEFAULT_CONFIG``, an install or a flush) first polls ``LOOKUPS``
+until every earlier data subPDU has been looked up, so the engine meets requests in the
+model's order.
+
+Case files
+----------
+
+Each file starts with a comment line that names the generator. Every line is one
+hexadecimal word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - word
+   * - ``counts.hex``
+     - numbers of ingress beats, control steps, descriptors and data beats
+   * - ``ingress.hex``
+     - one beat: ``tdata``, ``tkeep``, ``tuser``, ``tlast``, a flag that holds the beat until
+       the control program releases it, and idle cycles before it
+   * - ``control.hex``
+     - one step: register write or read (with expected value), background write or read,
+       release of a block, wait for descriptors, data beats or ingress beats, egress ready
+       mode, reset assertion or release, register poll, figure
+   * - ``desc.hex``
+     - one expected descriptor with a compare mask and its ordering flags
+   * - ``data.hex``
+     - one expected egress beat with ``tkeep``, ``tlast`` and the number of its descriptor
+
+Checks
+======
+
+Every run checks the following at the ports, whatever its scenario.
+
+* Descriptors are compared field by field with the model, in order. An eviction
+  descriptor may come up to four places early, because the eviction happens at lookup
+  while up to two earlier PDUs may still complete. Descriptors of one flush, and those of
+  the expiry-against-eviction trials, are accepted in any order, because the
+  specification leaves the order within a flush and the timing of the sweep free.
+* Data beats are compared byte for byte under ``tkeep``, with ``tkeep`` and ``tlast``, in
+  order. The first beat of a PDU may transfer only after its descriptor has transferred or
+  while it is offered.
+* ``eg_tvalid`` and ``eg_desc_tvalid`` stay high with their payload unchanged until the
+  transfer, and are 0 at every ``clk_core`` edge while ``rst_core_n`` is asserted.
+* ``in_tready`` is 0 at every ``clk_dec`` edge while ``rst_dec_n`` or ``rst_core_n`` is
+  asserted.
+* ``reg_ack`` rises only for a raised ``reg_req``, falls only after ``reg_req`` has
+  fallen, and is 0 while ``rst_reg_n`` is asserted. Read data is checked when ``reg_ack``
+  is seen.
+* A wait for descriptors counts expected entries that are settled, so an optional
+  descriptor that did not come does not hold it up.
+* At the end of a run every expected descriptor and beat has been seen, and the counters
+  ``BLOCKS`` to ``EVICTIONS`` and ``DESCRIPTORS0`` to ``DESCRIPTORS9`` match the model.
+* A watchdog of 4 ms of simulated time, and a time-out on every wait, end a run that hangs.
+
+A run started with ``+verbose`` also prints every descriptor it receives.
+
+Several runs end with a cell audit: with ``eg_tready`` held low, two PDUs of 8,190 bytes
+must take all 256 cells and a third PDU must be dropped with status no buffer. A lost
+cell drops the second PDU, and a cell freed twice lets the third through.
+
+Test plan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 14 34
+
+   * - run
+     - covers
+     - finding or case
+     - checks
+   * - ``workload``
+     - 2,400 short PDUs over 120 contexts with lookup as the bottleneck, then 64 rounds of
+       deciphered PDUs on eight keyed links, long unkeyed PDUs and segmented SDUs, with
+       ``clk_core`` at its SDC period; the activity for power
+     - R7
+     - all data and descriptors; the four figures below
+   * - ``segments``
+     - 6- and 12-bit RLC SN, SO across cells and beats, 16-bit SO, interleaved contexts,
+       out of order, SN change, superseded first, complete SDU during an open one, middle
+       and last with no SDU, duplicate middle, 18-bit PDCP SN, keyed and control SDUs in
+       segments; a bypassed segment whose predecessor is dropped for no buffer
+     - case 4
+     - statuses and lengths of every drop, reassembled bytes, cell audit
+   * - ``evict``
+     - pseudo-LRU order in one set, hits that move it, eviction with an open SDU, eviction
+       of a keyed link by four broadcast sources and its later PDUs, install that evicts,
+       index reuse over many sets
+     - R4, R7
+     - context index, key, keyed flag, reference COUNT and bytes freed of every eviction;
+       later PDUs unkeyed; ``COMMAND_RESULT``; cell audit
+   * - ``expiry``
+     - ``TICK_DIVIDER`` 15, an SDU completed inside t-Reassembly, three values of
+       t-Reassembly, t-Reassembly 0, expiry racing eviction in all 64 sets in three trials
+       whose evictions run through the sets against the order of the sweep
+     - R6
+     - no expiry before ``(t-Reassembly - 1)`` ticks and none later than t-Reassembly plus
+       a sweep pass; each racing SDU reported once (expired, then evicted with 0 bytes, or
+       evicted with its bytes); cell audit
+   * - ``install``
+     - register reset values, read-only and unmapped addresses, no-op commands; rekey with
+       three ciphered PDUs held by ``eg_tready``; reinstall at reference SN 3000 of 12
+       bits after an eviction, across the SN wrap; install during an open SDU; install
+       while PDUs of its set arrive; unkeyed install over a keyed context; flush
+     - R3, cases 1, 3, 5
+     - old PDUs deciphered with the old key; the install not acknowledged while they wait;
+       COUNT 23481 after the reinstall; the open SDU flushed; no lookup overtakes a waiting
+       install; flushed descriptors; cell audit
+   * - ``count``
+     - reordered SNs across the wrap with 12- and 18-bit PDCP SN, both thresholds of the
+       rule, first COUNT of a context made by a miss, control PDUs, COUNT of segmented
+       SDUs
+     - R5
+     - COUNT field and deciphered bytes of every PDU
+   * - ``nea2``
+     - 128-NEA2 test sets 1 to 3 through the engine, PDUs of 2 to 1,500 bytes
+     - 
+     - deciphered bytes equal to the published plain text
+   * - ``backpressure``
+     - random ``eg_tready`` and ``eg_desc_tready``, each held low for long while the other
+       runs, random ingress gaps; no-buffer drops of a complete PDU and of a last segment
+       while egress holds every cell
+     - 
+     - stream rules under stalls; no-buffer descriptors of the SDU and the segment; cell
+       audit
+   * - ``malformed``
+     - V not 0, blocks of 1 and 3 bytes, short beats, a gap in the last ``tkeep``, skipped
+       LCIDs, padding, 8- and 16-bit L fields for lengths on either side of 255, cut
+       subheaders, cut payloads, every bad RLC header of both SN lengths while an SDU is
+       open
+     - 
+     - malformed and truncated descriptors, counters, the open SDU completes afterwards
+   * - ``reset_dec``
+     - three decoder resets in the middle of a long subPDU, each followed by a clean block
+       presented in the first ``clk_dec`` cycle after the release; a reset with no block
+       open; an SDU kept open across the resets
+     - R1
+     - the cut subPDU truncated, the next block delivered intact, no transfer in reset
+   * - ``reset_core``
+     - a core reset ten beats into a forty-beat block; a read in the first ``clk_reg``
+       cycle after the release; a core reset with a PDU held on both egress channels and a
+       register write issued during the reset
+     - case 2
+     - the rest of the block discarded, registers back to reset values, the next blocks
+       clean, valids low in reset, the write applied after the reset
+   * - ``reset_reg``
+     - a register reset while a flush waits on a held ``eg_desc_tready``, a read in the
+       first ``clk_reg`` cycle after the release; register resets while idle
+     - R2
+     - the read returns the value written before, no stale acknowledge, flushed
+       descriptors, contexts invalid afterwards
+
+Figures
+=======
+
+The workload run prints four figures as ``FIGURE <name> <value>`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measurement
+   * - ``lookup_interval_cycles``
+     - 4
+     - mean ``clk_core`` cycles between descriptor transfers from the 200th to the 2,200th
+       of 2,400 back-to-back PDUs of 3 to 6 bytes over 120 contexts, with both egress
+       channels ready. Each PDU takes one lookup and one beat, so lookup sets the pace.
+   * - ``lookup_latency_cycles``
+     - 6
+     - ``LOOKUP_LATENCY_MAX`` read after those PDUs, before any install, flush or eviction
+   * - ``payload_cycles_per_beat``
+     - 1.0
+     - ``WRITE_CYCLES`` divided by ``WRITE_BEATS`` at the end of the workload
+   * - ``keystream_cycles_per_block``
+     - 11 at four columns
+     - mean ``clk_core`` cycles between successive beats of one deciphered PDU, over every
+       deciphered PDU of the workload, all sent with ``eg_tready`` held high
+
+Decisions taken where the specification is silent
+==================================================
+
+The model takes the following readings. They are listed so that the specification can
+state them.
+
+* A truncated data subPDU reports as its length the payload bytes received after the RLC
+  header. After a decoder reset that number depends on timing, so the bench leaves it out.
+* A malformed UMD PDU reports ``L`` minus its RLC header length, at least 0.
+* A transport block discarded as malformed is still counted in ``BLOCKS``.
+* A no-buffer drop of a complete SDU or a first segment gives one descriptor. A middle or
+  last segment gives two: the open SDU with the bytes it held, then the segment.
+* An install over a context leaves its pseudo-LRU as any other lookup does, and a flush
+  leaves the pseudo-LRU as it is.
+* An install with ``LINK_CONFIG[31]`` clear still loads ``LINK_COUNT`` as the reference.
+* A context without a key computes COUNT like a keyed one, and its descriptors carry it.
+* Evictions are counted in ``EVICTIONS`` whether a data subPDU or an install made them.
+* At least three entries fit between reassembly and the egress reader, so two held PDUs
+  and a drop do not stall reassembly.
+
+Not covered
+===========
+
+The bench does not cover scan; scan shift is simulated by the project's own script.
+Expiry is checked against its window, not its exact cycle. The race between a miss and a
+victim that still has a record in flight cannot be forced from the ports, since at most
+two records are in flight and a victim needs two accesses to other ways of its set. The
+bench does not judge HFN wrap at either end of the 32-bit COUNT, R bits set in MAC
+subheaders, skipped or truncated subPDUs whose subheader ends the block, or a register
+write cut by ``rst_reg_n``, whose effect the specification leaves free.
