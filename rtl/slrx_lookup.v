@@ -98,7 +98,9 @@ module slrx_lookup (
 
   // valid bits and tree pseudo-lru in flops
   reg [255:0] valid;
-  reg [191:0] tree;
+  reg [63:0]  tree_node0;
+  reg [63:0]  tree_node1;
+  reg [63:0]  tree_node2;
 
   reg [3:0] set_valid;
   reg [2:0] set_tree;
@@ -172,7 +174,7 @@ module slrx_lookup (
     end
     if (slot0) begin
       set_valid <= valid[4*key_set +: 4];
-      set_tree <= tree[3*key_set +: 3];
+      set_tree <= {tree_node2[key_set], tree_node1[key_set], tree_node0[key_set]};
     end
     if (slot1) begin
       match_hit <= any_hit;
@@ -188,12 +190,16 @@ module slrx_lookup (
   always @(posedge clk) begin
     if (!rst_n) begin
       valid <= 256'd0;
-      tree <= 192'd0;
+      tree_node0 <= 64'd0;
+      tree_node1 <= 64'd0;
+      tree_node2 <= 64'd0;
     end else if (command == COMMAND_FLUSH_RUN && flush_done) begin
       valid <= 256'd0;
     end else if (accept) begin
       valid[index] <= 1'b1;
-      tree[3*key_set +: 3] <= touched;
+      tree_node0[key_set] <= touched[0];
+      tree_node1[key_set] <= touched[1];
+      tree_node2[key_set] <= touched[2];
     end
   end
 
