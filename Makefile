@@ -72,3 +72,4 @@ clean:
 	rm -rf $(BUILD)
 
 include tb/tb.mk
+include model/model.mk

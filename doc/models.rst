@@ -41,8 +41,9 @@ segments from the air, cells from the pool, descriptors to the completion queue,
 egress reader that returns delivered chains, the sweep, evictions by other keys, and
 host installs and flushes. Each message is taken by a rule that first checks the state
 of its receiver, and a message that the state does not expect stops the check with an
-error (a cell grant or a chain return that no one waits for, a cell freed twice, a
-segment of an unknown kind).
+error: a cell returned while it is free, a drop descriptor that carries a chain, a
+superseded or no-buffer drop of an SDU that is not open, the finish of a dropped
+segment, or an install that finds its context taken by another key.
 
 The sender cuts SDUs of 1 or 3 units into segments (complete; first, middle and last;
 first and last of 2 units) and puts them on an air of two places, which reorders and
@@ -65,13 +66,22 @@ reference, that the rule gives the sender's COUNT and that the reference stays r
 Since each arrival then moves the reference to the larger COUNT, any order of arrivals
 that stays within half the SN space of the highest COUNT received is deciphered right.
 
+Size and what is left out
+-------------------------
+
+The model runs one context, three cells of two units, SDUs of up to three units, an
+air of two places, a 1-bit RLC SN and a completion queue of two entries. It leaves out
+truncated and malformed segments, the reference COUNT itself (the rule is checked in the
+start state instead), the bytes within a unit, and every other context, which appears
+only as an eviction or as an install into the same index. A 2-bit RLC SN was tried,
+and its liveness check was far from done after two minutes.
+
 What the writer had to decide
 -----------------------------
 
 * A middle or last segment dropped for lack of a cell ends its SDU too: the SDU's
   descriptor (the bytes it held) comes first, then the segment's. A complete SDU or a
-  first segment gives one descriptor. A truncated continuing segment is handled the same
-  way, because its cells are already chained to the SDU.
+  first segment gives one descriptor.
 * A complete SDU that arrives while an SDU is open builds a chain of its own and leaves
   the open SDU as it was.
 * An install looks up its key, holds every later data lookup, waits until no record,
@@ -139,8 +149,8 @@ a cycle. Egress checks each delivered chain against the cells written for it.
 
 Deadlock is checked by a count of cycles in which egress runs, work is waiting and
 nothing moves (writer job, units written, write-back, queue, reader, lookups, commands,
-sweep frees); it must stay below 12. Rumur's liveness check was tried and takes far
-longer than five minutes on this state space.
+sweep frees); it must stay below 12. Rumur's liveness check was tried on this state
+space and did not finish within the five-minute limit.
 
 Size and what is left out
 -------------------------
@@ -155,8 +165,8 @@ exceeds five minutes, so the model leaves out:
   between ways (with one way every miss evicts);
 * the collision of a sweep write with a record write-back in cycle 1, which needs a
   second context (the port check above is in place for it);
-* middle segments, SN changes and malformed segments, which the message model and the
-  bench cover;
+* middle segments, SN changes, truncated and malformed segments, which the message
+  model or the bench covers;
 * keys, configuration and cipher, and the byte positions of payload.
 
 What the writer had to decide
@@ -173,8 +183,9 @@ What the writer had to decide
   context. It ends outside cycle 3, after its last visit, so that no sweep read sees a
   valid bit that the flush clears.
 * A chain returned to a free list of one cell needs no update of the prefetched
-  successor: the list's head then has no valid successor, and the prefetch reads the new
-  link once it is written.
+  successor for correctness: the list's head then has no valid successor, and the
+  prefetch reads the new link once it is written. Setting the successor at once keeps
+  the next pop from waiting for that prefetch.
 
 Counterexamples
 ---------------
