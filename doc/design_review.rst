@@ -75,7 +75,7 @@ First review
      - serious
      - Replacements are legalized with every other instance locked; the frozen placement
        keeps free sites near the dense regions.
-     - kit-update ECO run (not run yet)
+     - kit-update ECO run (not built yet)
    * - R9
      - Six pin channels in the south macro row need 217.9 um against a 216 um core.
      - serious
@@ -126,7 +126,7 @@ Second review
      - serious
      - Reassembly takes records strictly in order and resolves the bypass against the
        final outcome of the record before.
-     - run ``backpressure``; lookup-round model
+     - run ``segments``; lookup-round model
    * - S5
      - Data lookups continue while an install waits, so a new link takes the install's way
        and receives its key, or the install never finishes.

@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+Each row is one build of the whole ``slrx`` design from its RTL, made with the Makefile at
+8 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the setup
+uncertainty of the specification, scan flops and clock gates in, and ideal clocks, because
+no clock tree has been built yet. Hold is not judged before the tree. Area is the placed
+standard-cell area; utilization counts cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+   * - synth-4col
+     - a3e38a1
+     - synthesis, ``CIPHER_COLUMNS`` = 4
+     -
+     -
+     -
+     -
+     -
+     - 51,925 cells, 16,632 um2 with macros
+   * - synth-2col
+     - 6a08659
+     - synthesis, ``CIPHER_COLUMNS`` = 2
+     -
+     -
+     -
+     -
+     -
+     - 49,648 cells, 16,413 um2 with macros
+   * - place-4col
+     - a3e38a1
+     - detailed placement
+     - +30.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 17,914 um2, 60%
+   * - place-2col
+     - 6a08659
+     - detailed placement
+     - +51.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 17,748 um2, 60%
+   * - place-3
+     - 64bb295
+     - detailed placement
+     - +4.7
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 49,495 cells at synthesis, 17,723 um2, 60%
+
+The records of the runs that decided something are ``synthesis.rst`` and
+``placement.rst``. ``slrx_place.png`` is the layout of run place-3.
