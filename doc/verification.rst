@@ -85,6 +85,9 @@ Every run checks the following at the ports, whatever its scenario.
 * Data beats are compared byte for byte under ``tkeep``, with ``tkeep`` and ``tlast``, in
   order. The first beat of a PDU may transfer only after its descriptor has transferred or
   while it is offered.
+* The descriptor of a delivered PDU is offered at least one cycle before its first data
+  beat. At the ``clk_core`` edge where that beat first shows on ``eg_tvalid``, the descriptor
+  must have transferred at an earlier edge or have been waiting at the previous one.
 * ``eg_tvalid`` and ``eg_desc_tvalid`` stay high with their payload unchanged until the
   transfer, and are 0 at every ``clk_core`` edge while ``rst_core_n`` is asserted.
 * ``in_tready`` is 0 at every ``clk_dec`` edge while ``rst_dec_n`` or ``rst_core_n`` is
@@ -120,7 +123,7 @@ Test plan
        deciphered PDUs on eight keyed links, long unkeyed PDUs and segmented SDUs, with
        ``clk_core`` at its SDC period; the activity for power
      - R7
-     - all data and descriptors; the four figures below
+     - all data and descriptors; the four figures below, each within its limit
    * - ``segments``
      - 6- and 12-bit RLC SN, SO across cells and beats, 16-bit SO, interleaved contexts,
        out of order, SN change, superseded first, complete SDU during an open one, middle
@@ -165,17 +168,21 @@ Test plan
    * - ``backpressure``
      - random ``eg_tready`` and ``eg_desc_tready``, each held low for long while the other
        runs, random ingress gaps; no-buffer drops of a complete PDU and of a last segment
-       while egress holds every cell
+       while egress holds every cell; eight times a drop between two delivered PDUs while
+       ``eg_desc_tready`` is held, so that the second PDU's data is read ahead
      - 
-     - stream rules under stalls; no-buffer descriptors of the SDU and the segment; cell
-       audit
+     - stream rules under stalls; no-buffer descriptors of the SDU and the segment; the
+       second PDU's first beat not offered before its descriptor has been offered for a
+       cycle; cell audit
    * - ``malformed``
      - V not 0, blocks of 1 and 3 bytes, short beats, a gap in the last ``tkeep``, skipped
        LCIDs, padding, 8- and 16-bit L fields for lengths on either side of 255, cut
-       subheaders, cut payloads, every bad RLC header of both SN lengths while an SDU is
-       open
+       subheaders, cut payloads, data subheaders of both widths that end the block after a
+       subPDU that leaves part of a beat assembled, every bad RLC header of both SN lengths
+       while an SDU is open
      - 
-     - malformed and truncated descriptors, counters, the open SDU completes afterwards
+     - malformed and truncated descriptors (length 0 for a payload cut whole), counters,
+       the open SDU completes afterwards
    * - ``reset_dec``
      - three decoder resets in the middle of a long subPDU, each followed by a clean block
        presented in the first ``clk_dec`` cycle after the release; a reset with no block
@@ -199,7 +206,9 @@ Test plan
 Figures
 =======
 
-The workload run prints four figures as ``FIGURE <name> <value>`` lines.
+The workload run prints four figures as ``FIGURE <name> <value>`` lines, and fails when a
+figure is above its limit. The keystream limit of the bench is 22, the top of the accepted
+range for the two cipher columns of this build.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +228,7 @@ The workload run prints four figures as ``FIGURE <name> <value>`` lines.
      - 1.0
      - ``WRITE_CYCLES`` divided by ``WRITE_BEATS`` at the end of the workload
    * - ``keystream_cycles_per_block``
-     - 11 at four columns
+     - 22 at two columns, 11 at four
      - mean ``clk_core`` cycles between successive beats of one deciphered PDU, over every
        deciphered PDU of the workload, all sent with ``eg_tready`` held high
 
@@ -251,5 +260,38 @@ Expiry is checked against its window, not its exact cycle. The race between a mi
 victim that still has a record in flight cannot be forced from the ports, since at most
 two records are in flight and a victim needs two accesses to other ways of its set. The
 bench does not judge HFN wrap at either end of the 32-bit COUNT, R bits set in MAC
-subheaders, skipped or truncated subPDUs whose subheader ends the block, or a register
-write cut by ``rst_reg_n``, whose effect the specification leaves free.
+subheaders, skipped subPDUs whose subheader ends the block, or a register write cut by
+``rst_reg_n``, whose effect the specification leaves free.
+
+Mutants that the ports cannot show
+----------------------------------
+
+The following changes to the RTL survive every run, because no input sequence that
+``interface.rst`` allows makes them visible at the ports or registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+     - reason
+   * - ``slrx_sweep.v``, ``decide_slot``
+     - stuck at 1
+     - ``reading`` is set only by a read in phase 3, so it is 1 only in phase 0, where
+       ``decide_slot`` is 1 anyway. The phase counter of the lookup runs freely from the
+       same reset, so the decision and the clearing of ``reading`` happen in the same
+       cycles as before.
+   * - ``slrx_parser.v``, ``aligned_total >= 5'd8`` in ``record_write``
+     - bit 3 of ``aligned_total`` stuck at 0
+     - A subPDU whose first beat carries 8 to 15 of its bytes and which goes on in the next
+       beat writes its lookup record with that next beat instead of at once. The record
+       holds the same key, length and first eight bytes, so only the cycle in which the
+       lookup starts moves. The specification sets no time by which a subPDU is looked up,
+       and lookup still paces the workload at 4 cycles, so no check can rest on it.
+   * - ``slrx_parser.v``, ``head`` lanes at or above ``aligned_total``
+     - 0x40 instead of 0
+     - Only bytes past the end of a PDU shorter than 8 bytes change. Reassembly reads a SO
+       or PDCP header byte from there only when the PDU is already malformed for its length
+       or truncated, and the status and length of those descriptors come from bytes that
+       were received. A PDU with no bytes at all reads SI 01 instead of 00, which changes
+       neither its malformed length of 0 nor its truncated length of 0.

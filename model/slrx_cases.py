@@ -782,6 +782,20 @@ def backpressure():
     run.wait_core(3000)
     run.ready("data", 1)
     run.drain()
+
+    # a drop between two delivered PDUs while eg_desc_tready is held: the data of the second
+    # is read ahead and still waits until its own descriptor has been offered
+    source, destination, lcid = keys[52]
+    for trial in range(8):
+        run.ready("desc", 0)
+        run.block(source, destination, [(lcid, rlc_complete(pdcp_data(rng, 12, 10 + trial, 20))),
+                                        (lcid, bytes([0x00])),
+                                        (lcid, rlc_complete(pdcp_data(rng, 12, 20 + trial, 40)))])
+        statuses = [o.status for o in run.outputs[-3:]]
+        assert statuses == [STATUS["unkeyed"], STATUS["malformed"], STATUS["unkeyed"]], statuses
+        run.wait_core(300 + trial)
+        run.ready("desc", 1)
+        run.drain()
     run.cell_audit()
     run.finish()
     return run
@@ -838,6 +852,16 @@ def malformed():
     body = rlc_complete(pdcp_data(rng, 12, 15, 700))
     run.block(source, destination, [], raw=build_raw(source, destination, [])
               + bytes([0x40 | lcid, len(body) >> 8, len(body) & 0xFF]) + body[:300])
+
+    # a data subheader that ends the block cuts the whole payload, here after a subPDU that
+    # leaves part of a beat assembled; nothing of the cut PDU was received
+    run.block(source, destination, [], raw=build_raw(source, destination, [good(18, 7)])
+              + bytes([lcid, 60]))
+    run.block(source, destination, [], raw=build_raw(source, destination, [good(19, 22)])
+              + bytes([0x40 | lcid, 0x01, 0x20]))
+    cut = run.outputs[-4:]
+    assert [o.status for o in cut] == [STATUS["unkeyed"], STATUS["truncated"]] * 2, cut
+    assert cut[1].length == 0 and cut[3].length == 0
 
     # bad RLC headers on a context with an open SDU, which they leave as it is
     source, destination, lcid = keys[1]

@@ -326,6 +326,23 @@ module slrx_tb;
   logic data_hold = 0;
   logic [144:0] data_held = 0;
 
+  // the descriptor of a PDU is offered at least one cycle before its first beat: at the edge
+  // where that beat first shows, the descriptor went across at an earlier edge or was
+  // already waiting at the previous one
+  task automatic check_first_offer();
+    logic [191:0] entry;
+    int index;
+    if (data_next >= n_data)
+      return;
+    entry = data_mem[data_next];
+    if (!entry[145])
+      return;
+    index = int'(entry[175:160]);
+    if (!(matched[index] && accept_cycle[index] < core_cycle) && !(desc_hold && desc_equal(index, desc_held)))
+      fail($sformatf("data beat %0d: first beat of the PDU of descriptor %0d offered before that descriptor had been offered for a cycle",
+                     data_next, index));
+  endtask
+
   // outputs are judged once the power-on reset has reached every synchronizer
   bit checking = 0;
 
@@ -344,6 +361,8 @@ module slrx_tb;
         fail("eg_desc_tvalid or eg_desc_tdata changed before the transfer");
       if (data_hold && (!eg_tvalid || {eg_tlast, eg_tkeep, eg_tdata} !== data_held))
         fail("eg_tvalid or the data beat changed before the transfer");
+      if (eg_tvalid && !data_hold)
+        check_first_offer();
       if (eg_desc_tvalid && eg_desc_tready)
         take_desc(eg_desc_tdata);
       if (eg_tvalid && eg_tready)
@@ -516,9 +535,16 @@ module slrx_tb;
   int figure_desc_start = 0;
   longint figure_desc_cycle = 0;
 
+  // limits of the figures; the keystream one is the top of the range for two cipher columns
+  localparam real LOOKUP_INTERVAL_LIMIT = 4.0;
+  localparam int LOOKUP_LATENCY_LIMIT = 6;
+  localparam real PAYLOAD_LIMIT = 1.0;
+  localparam real KEYSTREAM_LIMIT = 22.0;
+
   task automatic figure(input int id, input int phase);
     logic [31:0] first;
     logic [31:0] second;
+    real value;
     case (id)
       1: begin
         // mean spacing of descriptor transfers over a window of back-to-back one-beat PDUs,
@@ -527,14 +553,18 @@ module slrx_tb;
           figure_desc_start = desc_total;
           figure_desc_cycle = last_desc_cycle;
         end else if (desc_total > figure_desc_start) begin
-          $display("FIGURE lookup_interval_cycles %0.3f",
-                   real'(last_desc_cycle - figure_desc_cycle) / real'(desc_total - figure_desc_start));
+          value = real'(last_desc_cycle - figure_desc_cycle) / real'(desc_total - figure_desc_start);
+          $display("FIGURE lookup_interval_cycles %0.3f", value);
+          if (value > LOOKUP_INTERVAL_LIMIT)
+            fail($sformatf("lookup interval %0.3f cycles, limit %0.1f", value, LOOKUP_INTERVAL_LIMIT));
         end
       end
       2: begin
         // the engine's own maximum, read before any install, flush or eviction
         reg_read(12'h098, first);
         $display("FIGURE lookup_latency_cycles %0d", first[3:0]);
+        if (first[3:0] > LOOKUP_LATENCY_LIMIT)
+          fail($sformatf("lookup latency %0d cycles, limit %0d", first[3:0], LOOKUP_LATENCY_LIMIT));
       end
       3: begin
         // WRITE_CYCLES over WRITE_BEATS, both counted from reset
@@ -542,15 +572,23 @@ module slrx_tb;
         reg_read(12'h09C, second);
         if (second == 0)
           fail("WRITE_BEATS is 0 after the workload");
-        else
-          $display("FIGURE payload_cycles_per_beat %0.3f", real'(first) / real'(second));
+        else begin
+          value = real'(first) / real'(second);
+          $display("FIGURE payload_cycles_per_beat %0.3f", value);
+          if (value > PAYLOAD_LIMIT)
+            fail($sformatf("payload write %0.3f cycles per beat, limit %0.1f", value, PAYLOAD_LIMIT));
+        end
       end
       default: begin
         // mean spacing of successive beats of one deciphered PDU, taken in take_data
         if (spacing_count == 0)
           fail("no deciphered PDU was delivered with eg_tready held high");
-        else
-          $display("FIGURE keystream_cycles_per_block %0.3f", real'(spacing_sum) / real'(spacing_count));
+        else begin
+          value = real'(spacing_sum) / real'(spacing_count);
+          $display("FIGURE keystream_cycles_per_block %0.3f", value);
+          if (value > KEYSTREAM_LIMIT)
+            fail($sformatf("keystream %0.3f cycles per block, limit %0.1f", value, KEYSTREAM_LIMIT));
+        end
       end
     endcase
   endtask
