@@ -93,9 +93,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # test ports
 # the chains stand still in functional operation, so their ends are bounded like asynchronous pins
+# Each chain end is timed against the clock of the flop that drives it: the stitcher orders
+# the flops by domain, so decoder flops end chain 0 and register-port flops end chain 15.
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}[at_mean_arrival clk_dec] 0 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival clk_reg] 0 [get_ports {scan_out[15]}]
 # scan_in is static here, a bound of one core period
 set_max_delay 1162.574 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # scan_in is static here, no hold requirement

@@ -29,8 +29,8 @@ model = ["macros/fakeram7_256x32.v"]
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_ingress_fifo.write_binary*", "u_ingress_fifo.read_binary*"]
-reason = "ingress FIFO Gray pointers; synthesis merges each pointer's top bit with the binary count's"
+from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*"]
+reason = "ingress FIFO Gray pointers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,3 +68,13 @@ reason = "scan flops, chains and lockup latches are added by the flow; test_mode
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses clock domains"
+
+[[allow]]
+what = "constant_output"
+names = ["eg_desc_tdata[115]", "eg_desc_tdata[116]", "eg_desc_tdata[117]", "eg_desc_tdata[118]", "eg_desc_tdata[119]", "eg_desc_tdata[120]", "eg_desc_tdata[121]", "eg_desc_tdata[122]", "eg_desc_tdata[123]", "eg_desc_tdata[124]", "eg_desc_tdata[125]", "eg_desc_tdata[126]", "eg_desc_tdata[127]"]
+reason = "reserved descriptor bits, 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words; the interface specification ignores address bits 1:0"
