@@ -29,7 +29,7 @@ export THREADS
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 stage = mkdir -p $(BUILD)/logs && ( time $(OPENROAD) $(1) ) 2>&1 | tee $(BUILD)/logs/$(basename $(notdir $(1))).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-bad check-targets check-targets-bad clean
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
@@ -68,8 +68,25 @@ check-floorplan-bad:
 	! CHECK_DEF=tests/cases/south_pin.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1
 	grep "FAIL pins: in_tvalid is on the south edge" $(BUILD)/logs/check_floorplan_bad.log
 
+# the targets that the sign-off command does not measure: SLVT share and utilization
+check-targets: $(BUILD)/3_place.odb
+	FINAL_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_slvt.tcl
+	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb FINAL_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_utilization.tcl
+
+# each of those checks, and the banned-cell count of the kit update, must fail on its bad case
+check-targets-bad:
+	mkdir -p $(BUILD)/logs
+	! CHECK_DEF=tests/cases/slvt_over.def $(OPENROAD) scripts/check_slvt.tcl > $(BUILD)/logs/check_slvt_bad.log 2>&1
+	grep "FAIL slvt: 3 of 4 cells are SLVT" $(BUILD)/logs/check_slvt_bad.log
+	! FLOORPLAN_DB=tests/cases/utilization_sparse.def FINAL_DB=tests/cases/utilization_sparse.def \
+		$(OPENROAD) scripts/check_utilization.tcl > $(BUILD)/logs/check_utilization_bad.log 2>&1
+	grep "FAIL floorplan: 2.50% at floorplan" $(BUILD)/logs/check_utilization_bad.log
+	! CHECK_FILE=tests/cases/banned_cells.v $(OPENROAD) scripts/count_banned.tcl > $(BUILD)/logs/count_banned_bad.log 2>&1
+	grep "FAIL banned: 2 banned of 3 instances" $(BUILD)/logs/count_banned_bad.log
+
 clean:
 	rm -rf $(BUILD)
 
 include tb/tb.mk
 include model/model.mk
+include flow/back.mk

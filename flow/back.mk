@@ -1,0 +1,45 @@
+# clock trees, routing, final views and GDS, each from the previous stage's database
+
+# fast-corner Liberty beside the slow one, for the repairs after the tree
+export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+export FLOW_HOME
+
+# the GUI draws the pictures without a display
+export QT_QPA_PLATFORM := offscreen
+
+# kit views for the GDS merge
+kit_list = $(shell $(ORFS) -s print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+KIT_LEFS := $(call kit_list,TECH_LEF) $(call kit_list,SC_LEF) $(call kit_list,ADDITIONAL_LEFS)
+KIT_GDS := $(call kit_list,GDS_FILES)
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: cts route final gds
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc
+	$(call stage,flow/cts.tcl)
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/picture.tcl
+	$(call stage,flow/route.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/final.tcl flow/picture.tcl
+	$(call stage,flow/final.tcl)
+
+# The .lyt's LEF paths count from the folder of the DEF that it streams; from anywhere else the GDS
+# loses its vias with only a warning. The copy is made for this folder.
+$(BUILD)/objects/stream.lyt: $(KLAYOUT_TECH)
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+
+# The SRAMs have no layout in the kit, so their cells stay empty.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/objects/stream.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=slrx \
+		-rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(BUILD)/objects/stream.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+	! grep -i "warn" $(BUILD)/logs/gds.log | grep -v "GDS_ALLOW_EMPTY"

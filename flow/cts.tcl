@@ -1,0 +1,190 @@
+set_thread_count $::env(THREADS)
+set build $::env(BUILD)
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+# slow and fast corners, repaired together
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed from M4 up, so M5's 19 ohm/um is nearer.
+set_wire_rc -clock -layer M5
+
+proc report_slack {stage} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "timing %s, %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $corner $setup $tns $hold]
+    }
+}
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well ahead of their registers.
+# Their pins come off the clock before the tree and go onto its register leaves afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        dict set srams $inst [[$pin getNet] getName]
+        $pin disconnect
+    }
+}
+
+# clock trees
+# With two corners loaded the tree builder finds no master for its dummy loads, so it balances without them.
+set start [clock seconds]
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+
+# leaves: nets reached from a clock port through tree buffers only, with a register on them
+proc clock_leaves {root} {
+    set leaves {}
+    set nets [list [[ord::get_db_block] findNet $root]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                incr registers
+            }
+        }
+        if {$registers} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+
+dict for {inst root} $srams {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest NULL
+    set best 1e12
+    foreach leaf [clock_leaves $root] {
+        lassign [driver_location $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    $pin connect $nearest
+    puts [format "clock: %s on %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best / 1000.0}]]
+}
+
+detailed_placement
+report_slack "clock tree, before repair"
+
+# Port delays now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+source constraints/func.sdc
+report_clock_skew -setup
+report_clock_skew -hold
+report_slack "clock tree, constraints again"
+
+# timing repair
+set start [clock seconds]
+repair_timing -setup -repair_tns 100 -verbose
+puts "setup repair: [expr {[clock seconds] - $start}] s"
+report_slack "setup repair"
+
+# The SRAM pins' 50 ps hold is in their Liberty. The margin covers the spread between the flow's estimate and extraction.
+set start [clock seconds]
+repair_timing -hold -hold_margin 5 -verbose
+puts "hold repair: [expr {[clock seconds] - $start}] s"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $build/4_cts.odb
+report_slack "clock tree"
+report_clock_skew -setup
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+# port registers against their clock's mean arrival
+proc port_registers {ports} {
+    set names {}
+    foreach path_end [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend names [get_full_name [[get_property $path_end endpoint] instance]]
+    }
+    foreach path_end [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path_end startpoint]
+        if {[$start instance] ne "NULL"} {
+            lappend names [get_full_name [$start instance]]
+        }
+    }
+    set found {}
+    foreach name $names {
+        dict set found $name 1
+    }
+    return $found
+}
+
+foreach {clock ports} {clk_dec in_* clk_core eg_* clk_reg reg_*} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set names [port_registers $ports]
+    dict for {corner mean} $means {
+        set worst 0.0
+        set worst_pin ""
+        set arrivals {}
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $corner]} continue
+            lappend arrivals [dict get $corners $corner]
+            if {![dict exists $names [get_full_name [$pin instance]]]} continue
+            set off [expr {abs([dict get $corners $corner] - $mean)}]
+            if {$off > $worst} {
+                set worst $off
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        puts [format "clock %s, %s: mean arrival %.1f ps, skew %.1f ps; %d port registers, farthest %.1f ps from the mean (%s)" \
+            $clock $corner [sta::time_sta_ui $mean] [sta::time_sta_ui $skew] [dict size $names] [sta::time_sta_ui $worst] $worst_pin]
+    }
+}
+
+# threshold voltage share
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "slvt: %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+report_design_area

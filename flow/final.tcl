@@ -1,0 +1,29 @@
+set_thread_count $::env(THREADS)
+set build $::env(BUILD)
+read_db $build/5_route.odb
+set block [ord::get_db_block]
+
+# Fill in LVT, so that fill never counts against the SLVT share. Decap cells are left out,
+# because their M1 can break spacing to wires that were routed before them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# netlist without fill and taps
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# layout picture, signal wires and cells without the supply mesh
+set ::picture_file $build/6_final.png
+set ::picture_heat_map ""
+gui::show "source flow/picture.tcl" false

@@ -1,0 +1,111 @@
+set_thread_count $::env(THREADS)
+set build $::env(BUILD)
+read_db $build/4_cts.odb
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+# slow and fast corners, repaired together
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+proc report_slack {stage} {
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "timing %s, %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $corner $setup $tns $hold]
+    }
+}
+
+# The congestion table's last line gives the total overflow.
+proc overflow {log} {
+    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> total]} {
+        error "no congestion table in the global router's log"
+    }
+    return $total
+}
+
+# routing layers
+# Signals use M2 to M7 and reach M1 only at pins; M8 and M9 carry the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global route
+set start [clock seconds]
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+set total [overflow [utl::teeStringEnd]]
+puts "global route: [expr {[clock seconds] - $start}] s, overflow $total"
+report_slack "global route"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+
+# repair on global-route parasitics
+if {$total == 0} {
+    set start [clock seconds]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 5 -verbose
+    detailed_placement
+
+    # The incremental route prints no congestion table. It writes its report only where gcells overflow.
+    set report $build/reports/congestion_repair.rpt
+    file delete $report
+    global_route -end_incremental -congestion_report_file $report
+    if {[file exists $report]} {
+        set total 1
+    }
+    puts "repair at global route: [expr {[clock seconds] - $start}] s, overflow $total"
+    report_slack "global route, repaired"
+
+    # Legalizing the hold buffers and rerouting their nets undoes part of the hold repair, so it runs again.
+    if {$total == 0} {
+        global_route -start_incremental
+        repair_timing -hold -hold_margin 5 -verbose
+        detailed_placement
+        file delete $report
+        global_route -end_incremental -congestion_report_file $report
+        if {[file exists $report]} {
+            set total 1
+        }
+        report_slack "global route, hold repaired again"
+    }
+}
+global_connect
+write_db $build/5_1_grt.odb
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_wire_length -global_route -summary
+
+# congestion picture
+set ::picture_file $build/reports/congestion.png
+set ::picture_heat_map "Routing Congestion"
+gui::show "source flow/picture.tcl" false
+
+# Detailed routing needs a clean global route and a setup miss small enough for the usual gain after extraction.
+set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$total > 0 || $setup < -60.0} {
+    error [format "no detailed route: overflow %d, setup WNS %.1f ps at the slow corner" $total $setup]
+}
+
+# detailed route
+set start [clock seconds]
+detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "detailed route: [expr {[clock seconds] - $start}] s, $violations violations"
+
+write_db $build/5_route.odb
