@@ -420,3 +420,105 @@ and the reset synchronizers. Hold uncertainty is 8 ps on every clock.
 Each reset is asserted asynchronously and released by the domain's reset synchronizer.
 Datapath registers have no reset; control registers reset synchronously from the
 synchronized reset, so every flop but those of the reset synchronizers has a scan twin.
+
+Test
+====
+
+Scan is inserted after synthesis: every flop but the eight of the reset synchronizers is
+swapped for its scan twin and the flops are stitched into 16 chains within one flop of
+equal length, ordered by domain (decoder, core, register port) and by location. A chain
+that crosses from one domain to the next does so through a lockup latch; with the core
+domain between the other two there are two such latches. In ``shift`` all three clock
+ports run at 100 MHz from the tester, ``scan_en`` and ``test_mode`` are 1, every clock gate
+passes the clock through its test enable, and the three resets are held high. The
+kit's scan flop has only an inverted output, so every chain inverts at each flop.
+
+Floorplan
+=========
+
+The block is a rectangle of aspect ratio 1.6, long edges north and south. Its size is
+fixed by 56% utilization at floorplan (standard cells and macros over the core area),
+from the synthesized cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - macro area (tag 33.25 x 46.80, six parts of 16.72 x 84.00, link 8.36 x 42.00)
+     - 10,334 um2
+   * - standard cells at floorplan (run place-3, scan flops swapped)
+     - 6,284 um2
+   * - core area at 56%
+     - 29,628 um2
+   * - core
+     - 217.728 x 136.080 um
+   * - die, with 2.16 um between die and core
+     - 222.048 x 140.400 um
+
+The eight macros stand in one row flush with the south core edge, in data-flow order
+from west to east, as four pairs whose pin edges face a shared channel: tag (MY) and
+state (R0), bank 0 (MY) and bank 1 (R0), bank 2 (MY) and bank 3 (R0), link (MY) and key
+(R0). The macro widths add to 141.93 um; four channels of 10 um and three gaps of 2 um
+between the pairs make the row 187.93 um, which leaves about 15 um at each end of the
+row for the ingress logic in the west and the egress registers in the east. The band of
+about 52 um above the 84 um macros holds the parser, lookup, reassembly and cipher. Each
+macro has a 1 um halo, so each channel keeps 8 um of rows for the macros' input and output
+registers and hold buffers. Soft blockages of 6 um at 50% density sit at the channel
+mouths, so the placer doesn't pack them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ingress stream, ``clk_dec``, ``rst_dec_n`` (173 pins)
+     - M4
+   * - east
+     - egress data and descriptor streams (277 pins)
+     - M4
+   * - north
+     - register port, ``clk_reg`` and ``rst_reg_n``, the test pins, and ``clk_core`` and
+       ``rst_core_n`` at the centre (117 pins)
+     - M5
+   * - south
+     - none; the macro row covers it
+     -
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, also over the macros to reach their M4 pins
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh, supply only
+     - 1.6
+     - 25.0
+
+Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of 0.114 um, to
+keep the kit's via spacing. Signals are routed on M1 to M7. The block is fed from the
+die's bump array on M9: bumps of 16 um, each rail's bumps 50 um apart, feeding the M9
+straps beneath them. That bump pattern is an integration requirement.
