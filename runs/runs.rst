@@ -5,7 +5,7 @@ Runs
 Each row is one build of the whole ``slrx`` design from its RTL, made with the Makefile at
 8 threads. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, the setup
 uncertainty of the specification, scan flops and clock gates in, and ideal clocks, because
-no clock tree has been built yet. Hold is not judged before the tree. Area is the placed
+no clock tree is built before run route-1. Hold is not judged before the tree. Area is the placed
 standard-cell area; utilization counts cells and macros over the core.
 
 .. list-table::
@@ -66,5 +66,18 @@ standard-cell area; utilization counts cells and macros over the core.
      - not routed
      - 49,495 cells at synthesis, 17,723 um2, 60%
 
-The records of the runs that decided something are ``synthesis.rst`` and
-``placement.rst``. ``slrx_place.png`` is the layout of run place-3.
+   * - route-1
+     - 64bb295
+     - global route, repaired (clock tree built)
+     - -48.5
+     - -610.6
+     - +12.1 slow, +5.0 fast
+     - 0
+     - detailed route not finished
+     - 18,755 um2 after the tree, 63%
+
+Run route-1 is the only one with a clock tree, so its hold figures are the first; its
+setup and hold come from global-route parasitics, not extraction.
+
+The records of the runs that decided something are ``synthesis.rst``,
+``placement.rst`` and ``route.rst``. ``slrx_place.png`` is the layout of run place-3.

@@ -12,9 +12,10 @@ clocked at 860.16 MHz, with a decoder clock of 491.52 MHz and a 100 MHz register
 Placed layout of run place-3 (macros blue, scan flops green, logic purple, buffers
 orange, clock gates red).
 
-**Status: not signed off.** The design is built and placed at full size; the clock tree,
-routing, GDS and the whole `signoff` run have not been done yet, and the items that miss
-are listed in `signoff/pending`.
+**Status: not signed off.** The design is built and placed at full size, and a clock
+tree and global route have been run on it (run route-1); detailed routing, GDS and the
+whole `signoff` run have not been completed yet. The items that miss are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -24,9 +25,11 @@ workload run of `signoff run signoff/slrx.toml --only lock,design,bench` at comm
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock | 1162.574 ps | setup WNS +4.7 ps, TNS 0 at SS with 5% OCV, ideal clocks | place-3 |
+| core clock after the tree | 1162.574 ps | setup WNS -48.5 ps, TNS -610.6 ps at global route | route-1 |
+| global route overflow | 0 | 0, 21% of the routing resource used | route-1 |
 | decoder clock, port budgets 915 / 815 ps | 2034.505 ps | worst slack +541 ps | place-3 |
 | register port, 4.0 ns budgets | 10 ns | worst slack +5457 ps | place-3 |
-| hold at SS and FF | 0 ps | not run (no clock tree) | |
+| hold at SS and FF | 0 ps | +12.1 ps slow, +5.0 ps fast, at global route | route-1 |
 | lookup interval | 4 cycles | 4.000 | bench workload |
 | lookup latency, key register to tag write-back | 6 cycles | 3 | bench workload |
 | payload writes | 1.0 cycle a beat | 1.000 | bench workload |
