@@ -90,3 +90,4 @@ clean:
 include tb/tb.mk
 include model/model.mk
 include flow/back.mk
+include tests/checks.mk
