@@ -39,6 +39,8 @@ workload run of `signoff run signoff/slrx.toml --only lock,design,bench` at comm
 | aspect ratio | 1.6 | 1.600, core 217.728 x 136.080 um | place-3 |
 | SLVT share | at most 32% of cells | 11.88% | place-3 |
 | scan | 16 balanced chains | 16 chains of 740 to 741 flops, 2 lockup latches | place-3 |
+| scan shift through every chain | every chain | 16 of 16 shift a random pattern, 740 or 741 cycles, inverted where the count is odd | place-3, `make check-scan` |
+| no unknown control output after reset (Icarus, four-state) | none | none, with each reset alone and all together | RTL at 6a47fab, `make check-reset-x` |
 | static IR drop | 2% on VDD and VSS | not run | |
 | bench coverage | 90% of lines and branches | pass | bench at 64bb295 |
 | mutants | 26 of 30, 14 of 20 in control | see `signoff/pending` | bench at 64bb295 |
@@ -78,6 +80,9 @@ apt when it is missing.
 | `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/slrx/` |
 | `make ci-flow` | fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-targets` | SLVT share and utilization of the placed design |
+| `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
+| `make cts route final gds` | clock tree, routing, final database and GDS from the placed database |
 | `make bench` | the twelve bench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
