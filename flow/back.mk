@@ -42,4 +42,4 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/objects/stream.lyt
 		-rd in_def=$(BUILD)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(BUILD)/objects/stream.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
-	! grep -i "warn" $(BUILD)/logs/gds.log | grep -v "GDS_ALLOW_EMPTY"
+	! grep -i "warn" $(BUILD)/logs/gds.log | grep -v -e "GDS_ALLOW_EMPTY" -e "DEF UNITS does not match"

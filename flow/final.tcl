@@ -3,9 +3,14 @@ set build $::env(BUILD)
 read_db $build/5_route.odb
 set block [ord::get_db_block]
 
-# Fill in LVT, so that fill never counts against the SLVT share. Decap cells are left out,
-# because their M1 can break spacing to wires that were routed before them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with the threshold voltage of its neighbours, so every flavour is offered.
+# Fill is no cell in the SLVT share. Decap cells are left out, because their M1 can break spacing
+# to wires that were routed before them.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -1,5 +1,6 @@
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
+file mkdir $build/reports
 read_db $build/4_cts.odb
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl

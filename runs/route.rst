@@ -99,3 +99,25 @@ They are fed by the record's key and the victim's old key, and by the COUNT rule
 cycle that loads the completion-queue register; a register stage there is the RTL fix if
 extraction does not recover the margin. The miss of -48.5 ps is within the -60 ps that
 the flow allows before detailed routing.
+
+Detailed route
+==============
+
+Detailed routing started on the repaired global route. Its first pass ended after 38
+minutes with 26,400 violations, most of them on M2 (``logs/route.log``)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   1179      0    216      0    118      0      7      0      4      0      0
+    Metal Spacing      269    485      0   1212      0    384      0    114      0     26      0      7
+    Recheck             24   5691      0   3825      0    924      0    137      0     29      0      2
+    Short                0   1968     86    663     20    408     27    129     13    103      2      0
+    eolKeepOut           0   6441      0    787      0    575      0     39      0     12      0      0
+    Total wire length = 428326 um.
+
+The repair passes had not finished when the working session ended, so the run reached no
+routed database, and no DRC count, extraction or sign-off of a routed design exists yet.
+M2 carries 30.5% of its resource at global route, the highest of any layer, and the
+eolKeepOut and short markers there point at pin access among the densely packed
+fractional-drive cells rather than at overall demand. The next run raises the global
+router's adjustment on M2 and M3 so that it spreads the lower wires before the detailed
+router sees them, and judges the change at global route and on the first detailed pass.

@@ -73,7 +73,7 @@ standard-cell area; utilization counts cells and macros over the core.
      - -610.6
      - +12.1 slow, +5.0 fast
      - 0
-     - detailed route not finished
+     - 26,400 after the first detailed pass; repair not finished
      - 18,755 um2 after the tree, 63%
 
 Run route-1 is the only one with a clock tree, so its hold figures are the first; its
