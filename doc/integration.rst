@@ -63,7 +63,11 @@ Resets
 ======
 
 Each reset may be asserted at any time and on its own. The block releases each reset
-through its own synchronizer, so the chip top needs no sequencing between them. After
+through its own synchronizer, so the chip top needs no sequencing between them. Two
+limits of the reset handling hold at the specified clocks but not at any ratio: a
+register-port reset is seen by the core only while ``clk_core`` runs faster than about
+50 MHz, and a decoder reset must last at least one ``clk_dec`` cycle to be seen by the
+core side. After
 ``rst_core_n`` is released the cell pool is rebuilt, and ``in_tready`` rises once it is
 ready (within about 450 ns of the release at the specified clocks).
 
