@@ -14,8 +14,10 @@ orange, clock gates red).
 
 **Status: not signed off.** The design is built and placed at full size, and a clock
 tree and global route have been run on it (run route-1); detailed routing, GDS and the
-whole `signoff` run have not been completed yet. The items that miss are listed in
-`signoff/pending`.
+whole `signoff` run on a routed design have not been completed yet. A whole run on the
+placed database passes 14 checks, among them bench, coverage, mutants, gate-level
+simulation and equivalence, and fails every check that needs routes
+(`runs/signoff_place3.rst`). The items that miss are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ workload run of `signoff run signoff/slrx.toml --only lock,design,bench` at comm
 | no unknown control output after reset (Icarus, four-state) | none | none, with each reset alone and all together | RTL at 6a47fab, `make check-reset-x` |
 | static IR drop | 2% on VDD and VSS | not run | |
 | bench coverage | 90% of lines and branches | pass | bench at 64bb295 |
-| mutants | 26 of 30, 14 of 20 in control | see `signoff/pending` | bench at 64bb295 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | whole run at a69ae93 |
 | kit-update ECO | no banned cells, under 10% changed | not started | |
 
 The keystream goal of 11 cycles belongs to four cipher columns. The first synthesis gave
