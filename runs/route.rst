@@ -114,7 +114,8 @@ minutes with 26,400 violations, most of them on M2 (``logs/route.log``)::
     eolKeepOut           0   6441      0    787      0    575      0     39      0     12      0      0
     Total wire length = 428326 um.
 
-The repair passes had not finished when the working session ended, so the run reached no
+The first repair pass stood at 60% with 13,715 markers after 24 minutes when the run was
+stopped to leave the machine to the continuous-integration trial, so the run reached no
 routed database, and no DRC count, extraction or sign-off of a routed design exists yet.
 M2 carries 30.5% of its resource at global route, the highest of any layer, and the
 eolKeepOut and short markers there point at pin access among the densely packed
