@@ -69,9 +69,10 @@ check-floorplan-bad:
 	grep "FAIL pins: in_tvalid is on the south edge" $(BUILD)/logs/check_floorplan_bad.log
 
 # the targets that the sign-off command does not measure: SLVT share and utilization
-check-targets: $(BUILD)/3_place.odb
-	FINAL_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_slvt.tcl
-	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb FINAL_DB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_utilization.tcl
+TARGET_DB = $(BUILD)/3_place.odb
+check-targets: $(TARGET_DB)
+	FINAL_DB=$(TARGET_DB) $(OPENROAD) scripts/check_slvt.tcl
+	FLOORPLAN_DB=$(BUILD)/2_floorplan.odb FINAL_DB=$(TARGET_DB) $(OPENROAD) scripts/check_utilization.tcl
 
 # each of those checks, and the banned-cell count of the kit update, must fail on its bad case
 check-targets-bad:

@@ -456,6 +456,32 @@ from the synthesized cell area:
    * - die, with 2.16 um between die and core
      - 222.048 x 140.400 um
 
+RTL freeze
+----------
+
+The RTL is frozen, and with it the outline below, which the 56% utilization at floorplan
+fixes. The RTL files have been unchanged since commit 64bb295, from which run place-3 and
+every later run start. A later RTL change needs a reason from a report, a review or a
+failing test, and leaves the outline as it is. Bench coverage is part of CI from the freeze
+on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frozen outline
+     - size (um)
+     - area (um2)
+   * - core
+     - 217.728 x 136.080
+     - 29,628.4
+   * - die
+     - 222.048 x 140.400
+     - 31,175.5
+
+The core holds 16,618.2 um2 of cells and macros at floorplan, 56.09% of its area. Its
+width and height are whole multiples of the placement site (0.054 um) and of a pair of
+rows (0.540 um), which is why the figure lies just above 56%.
+
 The eight macros stand in one row flush with the south core edge, in data-flow order
 from west to east, as four pairs whose pin edges face a shared channel: tag (MY) and
 state (R0), bank 0 (MY) and bank 1 (R0), bank 2 (MY) and bank 3 (R0), link (MY) and key

@@ -23,6 +23,9 @@ gds: $(BUILD)/6_final.gds
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc
 	$(call stage,flow/cts.tcl)
 
+# Detailed routing is most of the run, so it gets more threads. Its result depends on the count.
+ROUTE_THREADS = 12
+$(BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/picture.tcl
 	$(call stage,flow/route.tcl)
 
@@ -43,3 +46,23 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/objects/stream.lyt
 		-rd tech_file=$(BUILD)/objects/stream.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 	! grep -i "warn" $(BUILD)/logs/gds.log | grep -v -e "GDS_ALLOW_EMPTY" -e "DEF UNITS does not match"
+
+# sign-off feed points under the bumps, generated from the power grid; signoff compares the committed copy
+$(BUILD)/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
+	SOURCES_DB=$< SOURCES_TOML=$@ $(OPENROAD) scripts/power_sources.tcl
+
+.PHONY: power-sources
+power-sources: $(BUILD)/power_sources.toml
+	cp $< signoff/power_sources.toml
+
+# Every result from the sources, then the sign-off command and the own checks on the final database.
+# It takes hours and runs outside CI. Each part runs even after another has failed.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds $(BUILD)/power_sources.toml
+	failed=0; \
+	signoff run signoff/slrx.toml || failed=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-reset-x || failed=1; \
+	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	test $$failed -eq 0

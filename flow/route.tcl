@@ -40,7 +40,12 @@ proc overflow {log} {
 # routing layers
 # Signals use M2 to M7 and reach M1 only at pins; M8 and M9 carry the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# The first detailed pass left most of its markers on M2 and M3 among densely packed cells, with the
+# upper layers a fifth used or less. Global route therefore leaves more of M2 and M3 free.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 
 # global route
 set start [clock seconds]

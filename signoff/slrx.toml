@@ -1,9 +1,13 @@
-include = "signoff/slrx.limits.toml"
+include = ["signoff/slrx.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# the flat block at 49,000 cells takes longer than the default time-outs allow
+patience = 3
 
 [files]
 synth = "build/slrx/1_2_yosys.v"
-odb = "build/slrx/3_place.odb"
+odb = "build/slrx/6_final.odb"
+gds = "build/slrx/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -78,3 +82,8 @@ reason = "reserved descriptor bits, 0 by the interface specification"
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32-bit words; the interface specification ignores address bits 1:0"
+
+# bump feed points, generated from the power grid
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/slrx/power_sources.toml"

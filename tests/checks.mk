@@ -1,7 +1,8 @@
 # scan shift through the placed netlist, and unknown control outputs around reset in the RTL
 
-# The scan checks read whatever placement build/slrx holds, without a prerequisite, so that they
-# never start the flow when a source is newer. Run make place first.
+# The scan check reads whatever database build/slrx holds, without a prerequisite, so that it
+# never starts the flow when a source is newer. CI gives it the placement, make signoff the final database.
+SCAN_DB = $(BUILD)/3_place.odb
 SCAN_BUILD = build/scan
 RESETX_BUILD = build/resetx
 
@@ -9,7 +10,7 @@ RESETX_BUILD = build/resetx
 
 check-scan:
 	mkdir -p $(SCAN_BUILD)
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt $(SCAN_BUILD)/place \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(SCAN_DB) $(BUILD)/scan_chains.txt $(SCAN_BUILD)/$(basename $(notdir $(SCAN_DB))) \
 		2>&1 | tee $(SCAN_BUILD)/check_scan.log; test $${PIPESTATUS[0]} -eq 0
 
 # chain 5 bypasses one flop, so it is one cycle short and no longer inverts
