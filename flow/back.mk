@@ -20,7 +20,7 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc
 	$(call stage,flow/cts.tcl)
 
 # Detailed routing is most of the run, so it gets more threads. Its result depends on the count.
@@ -61,7 +61,7 @@ power-sources: $(BUILD)/power_sources.toml
 signoff: $(BUILD)/6_final.gds $(BUILD)/power_sources.toml
 	failed=0; \
 	signoff run signoff/slrx.toml || failed=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt || failed=1; \
 	$(MAKE) --no-print-directory check-reset-x || failed=1; \
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \

@@ -101,6 +101,8 @@ dict for {inst root} $srams {
     puts [format "clock: %s on %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best / 1000.0}]]
 }
 
+source flow/scan_reorder.tcl
+
 detailed_placement
 report_slack "clock tree, before repair"
 

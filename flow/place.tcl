@@ -37,9 +37,13 @@ source flow/stitch.tcl
 global_connect
 report_setup "global placement"
 
+# The functional constraints hold scan_en low, and repair leaves a constant net alone. The enable is
+# freed while repair_design runs, so that its 11,849 loads get a buffer tree.
+unset_case_analysis [get_ports scan_en]
 set start [clock seconds]
 repair_design
 puts "repair_design: [expr {[clock seconds] - $start}] s"
+set_case_analysis 0 [get_ports scan_en]
 
 set start [clock seconds]
 detailed_placement

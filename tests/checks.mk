@@ -3,6 +3,8 @@
 # The scan check reads whatever database build/slrx holds, without a prerequisite, so that it
 # never starts the flow when a source is newer. CI gives it the placement, make signoff the final database.
 SCAN_DB = $(BUILD)/3_place.odb
+# chain order as stitched; from the clock tree on, as reordered by leaf (scan_chains_cts.txt)
+SCAN_CHAINS = $(BUILD)/scan_chains.txt
 SCAN_BUILD = build/scan
 RESETX_BUILD = build/resetx
 
@@ -10,7 +12,7 @@ RESETX_BUILD = build/resetx
 
 check-scan:
 	mkdir -p $(SCAN_BUILD)
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(SCAN_DB) $(BUILD)/scan_chains.txt $(SCAN_BUILD)/$(basename $(notdir $(SCAN_DB))) \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(SCAN_DB) $(SCAN_CHAINS) $(SCAN_BUILD)/$(basename $(notdir $(SCAN_DB))) \
 		2>&1 | tee $(SCAN_BUILD)/check_scan.log; test $${PIPESTATUS[0]} -eq 0
 
 # chain 5 bypasses one flop, so it is one cycle short and no longer inverts
