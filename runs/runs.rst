@@ -76,8 +76,21 @@ standard-cell area; utilization counts cells and macros over the core.
      - 26,400 after the first detailed pass; repair not finished
      - 18,755 um2 after the tree, 63%
 
-Run route-1 is the only one with a clock tree, so its hold figures are the first; its
-setup and hold come from global-route parasitics, not extraction.
+   * - route-2
+     - 038af81
+     - GDS and the whole sign-off run
+     - -9.4
+     - -14.5
+     - +9.2 slow, -0.2 fast
+     - 0
+     - 0 router markers; drc passed
+     - 54,682 cells, 18,596 um2, 63%
+
+Runs route-1 and route-2 have clock trees. Route-1's setup and hold come from global-route
+parasitics; route-2's from OpenRCX extraction of the routed database (``make report``).
+Route-2's sign-off run adds the shift mode and the SS, TT and FF corners of the command: its
+misses are in ``route2.rst`` and ``signoff/pending``, its figures in ``signoff.csv``.
 
 The records of the runs that decided something are ``synthesis.rst``,
-``placement.rst`` and ``route.rst``. ``slrx_place.png`` is the layout of run place-3.
+``placement.rst``, ``route.rst`` and ``route2.rst``. ``slrx_place.png`` is the layout of run
+place-3, ``slrx_route2.png`` that of run route-2.

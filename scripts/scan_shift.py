@@ -80,7 +80,7 @@ with open(script, "w") as stream:
     if args.edit:
         stream.write(f"set chain_file {args.chains}\n")
         stream.write(f"source {args.edit}\n")
-    stream.write(f"write_verilog -remove_cells {{TAPCELL_ASAP7_75t_*}} {netlist}\n")
+    stream.write(f"write_verilog -remove_cells {{TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}} {netlist}\n")
 started = time.time()
 run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script], os.path.join(args.out, "write_netlist.log"), 300)
 

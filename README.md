@@ -7,31 +7,44 @@ in a 16 KiB cell buffer, deciphers PDCP PDUs with 128-NEA2 and delivers them to 
 PDCP/host fabric with a descriptor. It is one flat block on ASAP7 with eight SRAM macros,
 clocked at 860.16 MHz, with a decoder clock of 491.52 MHz and a 100 MHz register port.
 
-![placed layout](runs/slrx_place.png)
+![routed layout](runs/slrx_route2.png)
 
-Placed layout of run place-3 (macros blue, scan flops green, logic purple, buffers
-orange, clock gates red).
+Routed layout of run route-2 (macros blue, signal wires over them).
 
-**Status: not signed off.** The design is built and placed at full size, and a clock
-tree and global route have been run on it (run route-1); detailed routing, GDS and the
-whole `signoff` run on a routed design have not been completed yet. A whole run on the
-placed database passes 14 checks, among them bench, coverage, mutants, gate-level
-simulation and equivalence, and fails every check that needs routes
-(`runs/signoff_place3.rst`). The items that miss are listed in `signoff/pending`.
+**Status: not signed off.** Run route-2 took the full design through clock trees, routing,
+fill and GDS, and the whole `signoff run signoff/slrx.toml` ran on it in both modes at
+every corner (`runs/route2.rst`). The command counted 15 checks passed and 10 failed only
+on pending rows left from the placed database, which the run showed to be stale and which
+are removed; so 25 checks hold, among them routing (no marker, open or short), drc, lvs,
+parasitics, power, grid, crossings, equivalence and gate-level simulation. It misses on slack (setup -9.4 ps; hold in shift mode), electrical (slews on the
+unbuffered `test_mode`), static IR drop (3.6% against 2%), one clock-pin slew at a lockup
+latch, and the keystream goal. Each miss is listed in `signoff/pending` with its figure; the
+changes made for the next run are listed at the end of `runs/route2.rst`.
+
+**RTL freeze.** The RTL is frozen since commit 64bb295, with the outline derived from 56%
+utilization at floorplan: core 217.728 x 136.080 um (29,628.4 um2), die 222.048 x 140.400 um
+(31,175.5 um2), 16,618.2 um2 of cells and macros. A later RTL change needs a reason from a
+report, a review or a failing test (`doc/plan.rst`, "RTL freeze"). Bench coverage runs in CI
+from the freeze.
 
 ## Targets and results
 
 Figures name the run in `runs/runs.rst` that made them. Bench figures come from the
 workload run of `signoff run signoff/slrx.toml --only lock,design,bench` at commit 64bb295.
+Route-2 figures come from its whole sign-off run (`runs/signoff.csv`) or, where marked
+`make report`, from OpenRCX extraction of its final database.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1162.574 ps | setup WNS +4.7 ps, TNS 0 at SS with 5% OCV, ideal clocks | place-3 |
-| core clock after the tree | 1162.574 ps | setup WNS -48.5 ps, TNS -610.6 ps at global route | route-1 |
-| global route overflow | 0 | 0, 21% of the routing resource used | route-1 |
+| core clock | 1162.574 ps | setup WNS -9.4 ps, 2 endpoints, at SS with 5% OCV, routed and extracted | route-2 (sign-off and `make report`) |
+| global route overflow | 0 | 0 | route-2 |
+| detailed route | no marker | 0 markers; drc and lvs checks pass | route-2 |
 | decoder clock, port budgets 915 / 815 ps | 2034.505 ps | worst slack +541 ps | place-3 |
 | register port, 4.0 ns budgets | 10 ns | worst slack +5457 ps | place-3 |
-| hold at SS and FF | 0 ps | +12.1 ps slow, +5.0 ps fast, at global route | route-1 |
+| hold, functional mode | 0 ps | -0.2 ps at FF, 1 endpoint | route-2 |
+| hold, shift mode | 0 ps | -161 ps at SS, 229 endpoints (crossings into D pins, 5 scan inputs) | route-2 |
+| clock-pin slew | 60 ps at TT | 99.7 ps at one lockup latch, the rest within | route-2 |
+| port registers from the clock's mean arrival | 30 ps | 23.4 ps (clk_core), 16.2 (clk_dec), 5.0 (clk_reg) | route-2, clock-tree log |
 | lookup interval | 4 cycles | 4.000 | bench workload |
 | lookup latency, key register to tag write-back | 6 cycles | 3 | bench workload |
 | payload writes | 1.0 cycle a beat | 1.000 | bench workload |
@@ -39,11 +52,12 @@ workload run of `signoff run signoff/slrx.toml --only lock,design,bench` at comm
 | planned size | about 48,000 cells | 49,495 synthesized | place-3 |
 | utilization at floorplan | 56% | 56.09% | place-3 |
 | aspect ratio | 1.6 | 1.600, core 217.728 x 136.080 um | place-3 |
-| SLVT share | at most 32% of cells | 11.88% | place-3 |
+| SLVT share | at most 32% of cells | 10.76% of 54,682 cells | route-2, `make check-targets` |
+| utilization at the end | | 62.77% with taps | route-2, `make check-targets` |
 | scan | 16 balanced chains | 16 chains of 740 to 741 flops, 2 lockup latches | place-3 |
-| scan shift through every chain | every chain | 16 of 16 shift a random pattern, 740 or 741 cycles, inverted where the count is odd | place-3, `make check-scan` |
+| scan shift through every chain | every chain | 16 of 16 shift a random pattern, 740 or 741 cycles, inverted where the count is odd | place-3 and the reordered clock-tree database of route-2, `make check-scan` |
 | no unknown control output after reset (Icarus, four-state) | none | none, with each reset alone and all together | RTL at 6a47fab, `make check-reset-x` |
-| static IR drop | 2% on VDD and VSS | not run | |
+| static IR drop | 2% on VDD and VSS | 3.63% VDD, 3.54% VSS at 44.5 mW (TT) | route-2 |
 | bench coverage | 90% of lines and branches | pass | bench at 64bb295 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | whole run at a69ae93 |
 | kit-update ECO | no banned cells, under 10% changed | not started | |
@@ -78,13 +92,16 @@ apt when it is missing.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls: sign-off of the sources (lock, design, bench, mutants), the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan checks |
+| `bash .ci/run` | the test command that CI calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan checks |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/slrx/` |
 | `make ci-flow` | fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-targets` | SLVT share and utilization of the placed design |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make cts route final gds` | clock tree, routing, final database and GDS from the placed database |
+| `make report` | OpenRCX extraction of the final database, its SPEF, and slack, worst paths and electrical limits at both corners |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/slrx.toml` and the own checks on the final database (hours; outside CI; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make power-sources` | regenerates `signoff/power_sources.toml`, the bump feed points, from the power grid |
 | `make bench` | the twelve bench runs on the RTL |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI) |
