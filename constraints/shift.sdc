@@ -31,8 +31,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Each chain end is timed against the clock of the flop that drives it: the stitcher orders
+# the flops by domain, so decoder flops end chain 0 and register-port flops end chain 15.
+set core_chain_ends [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$outside -max 4000 $core_chain_ends
+set_output_delay {*}$outside -min 0 $core_chain_ends
+set_output_delay {*}[at_mean_arrival clk_dec] -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival clk_dec] -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival clk_reg] -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}[at_mean_arrival clk_reg] -min 0 [get_ports {scan_out[15]}]
 
 # clk_dec: ingress stream
 set ingress_inputs [get_ports {in_tvalid in_tdata[*] in_tkeep[*] in_tlast in_tuser[*]}]
@@ -69,3 +76,20 @@ foreach {reset clock} {rst_core_n clk_core rst_dec_n clk_dec rst_reg_n clk_reg} 
     # asynchronous assertion, release is retimed by the synchronizer
     set_false_path -hold -from [get_ports $reset]
 }
+
+# functional crossings in shift
+# In shift the tester drives all three clock ports from one clock, so the functional paths from the
+# decoder and register-port domains into the core domain are timed, and the decoder and register
+# trees arrive 100 to 200 ps before the core tree. With scan_en held high every scan flop takes SI,
+# so a path that ends at a scan flop's D pin captures nothing in shift. The chains cross from the
+# decoder into the core domain through a lockup latch into an SI pin, which keeps its hold check.
+set core_data_pins {}
+foreach cell [all_registers -clock clk_core -cells] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+        lappend core_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+}
+# decoder-side words and pointers into the core's D pins: not captured in shift
+set_false_path -hold -from [get_clocks clk_dec] -to $core_data_pins
+# register-port request, address and data into the core's D pins: not captured in shift
+set_false_path -hold -from [get_clocks clk_reg] -to $core_data_pins

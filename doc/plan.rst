@@ -433,6 +433,12 @@ ports run at 100 MHz from the tester, ``scan_en`` and ``test_mode`` are 1, every
 passes the clock through its test enable, and the three resets are held high. The
 kit's scan flop has only an inverted output, so every chain inverts at each flop.
 
+Once the clock trees are built, each run of flops between lockup latches keeps its members
+and is put in order leaf by leaf of the tree (``flow/scan_reorder.tcl``), so that
+neighbours in a chain mostly share a leaf buffer and their clock skew does not eat the
+scan input's hold margin. The new order is written to ``scan_chains_cts.txt`` in the build
+folder.
+
 Floorplan
 =========
 
@@ -533,18 +539,21 @@ Power grid
      - 5.4
    * - M6
      - straps
-     - 0.288
+     - 0.416
      - 5.4
    * - M7
      - straps
      - 0.544
-     - 10.8
+     - 5.4
    * - M8, M9
-     - mesh, supply only
-     - 1.6
-     - 25.0
+     - mesh, supply only, at the layers' widest
+     - 2.0
+     - 12.5
 
 Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of 0.114 um, to
 keep the kit's via spacing. Signals are routed on M1 to M7. The block is fed from the
 die's bump array on M9: bumps of 16 um, each rail's bumps 50 um apart, feeding the M9
-straps beneath them. That bump pattern is an integration requirement.
+straps beneath them. That bump pattern is an integration requirement. The grid above M5
+was made denser after run route-2 dropped 3.6% against the 2% limit, most of it in the
+vias between M5 and M9 and along M8 and M9 (``runs/route2.rst``); the earlier grid had M6 at
+0.288 um, M7 at a 10.8 um pitch and M8 and M9 1.6 um wide at 25 um.

@@ -13,7 +13,7 @@ KIT_LEFS := $(call kit_list,TECH_LEF) $(call kit_list,SC_LEF) $(call kit_list,AD
 KIT_GDS := $(call kit_list,GDS_FILES)
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-.PHONY: cts route final gds
+.PHONY: cts route final gds report
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -31,6 +31,13 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/picture.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/final.tcl flow/picture.tcl
 	$(call stage,flow/final.tcl)
+
+# extracted timing of the final database, and its SPEF
+report: $(BUILD)/reports/6_final_timing.log
+$(BUILD)/reports/6_final_timing.log: $(BUILD)/6_final.odb flow/report.tcl constraints/func.sdc
+	mkdir -p $(dir $@)
+	set -o pipefail; REPORT_DB=6_final.odb $(OPENROAD) flow/report.tcl 2>&1 | tee $@.tmp
+	mv $@.tmp $@
 
 # The .lyt's LEF paths count from the folder of the DEF that it streams; from anywhere else the GDS
 # loses its vias with only a warning. The copy is made for this folder.
@@ -57,10 +64,12 @@ power-sources: $(BUILD)/power_sources.toml
 
 # Every result from the sources, then the sign-off command and the own checks on the final database.
 # It takes hours and runs outside CI. Each part runs even after another has failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS = -j $(THREADS)
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds $(BUILD)/power_sources.toml
 	failed=0; \
-	signoff run signoff/slrx.toml || failed=1; \
+	signoff run signoff/slrx.toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt || failed=1; \
 	$(MAKE) --no-print-directory check-reset-x || failed=1; \
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb || failed=1; \

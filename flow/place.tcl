@@ -23,6 +23,11 @@ proc report_setup {stage} {
     report_checks -path_delay max -fields {slew cap fanout} -digits 1
 }
 
+# The functional constraints hold scan_en and test_mode low, and port buffering and repair leave a
+# constant net alone. Both are freed until repair_design has run, so that each gets a port buffer and
+# a buffer tree: scan_en reaches 11,849 scan flops and test_mode the 90 clock gates' test enables.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # synthesis buffers out, port buffers in
 remove_buffers
 buffer_ports
@@ -37,13 +42,10 @@ source flow/stitch.tcl
 global_connect
 report_setup "global placement"
 
-# The functional constraints hold scan_en low, and repair leaves a constant net alone. The enable is
-# freed while repair_design runs, so that its 11,849 loads get a buffer tree.
-unset_case_analysis [get_ports scan_en]
 set start [clock seconds]
 repair_design
 puts "repair_design: [expr {[clock seconds] - $start}] s"
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set start [clock seconds]
 detailed_placement

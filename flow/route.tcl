@@ -62,8 +62,12 @@ if {$total == 0} {
     set start [clock seconds]
     global_route -start_incremental
     repair_design
-    repair_timing -setup -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 5 -verbose
+    # Run route-2 gained 10 ps of setup from global route to extraction and lost 5 ps of hold, ending
+    # at -9.4 ps and -0.2 ps, so the repair here keeps 15 ps of setup and 10 ps of hold in hand.
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+    # the scan inputs' hold as in shift (see flow/cts.tcl)
+    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+    repair_timing -hold -hold_margin 10 -verbose
     detailed_placement
 
     # The incremental route prints no congestion table. It writes its report only where gcells overflow.
@@ -79,7 +83,7 @@ if {$total == 0} {
     # Legalizing the hold buffers and rerouting their nets undoes part of the hold repair, so it runs again.
     if {$total == 0} {
         global_route -start_incremental
-        repair_timing -hold -hold_margin 5 -verbose
+        repair_timing -hold -hold_margin 10 -verbose
         detailed_placement
         file delete $report
         global_route -end_incremental -congestion_report_file $report
@@ -88,6 +92,7 @@ if {$total == 0} {
         }
         report_slack "global route, hold repaired again"
     }
+    set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 global_connect
 write_db $build/5_1_grt.odb

@@ -218,6 +218,9 @@ namespace eval scan_reorder {
                     [$inst findITerm D] connect $shift_net
                     [$inst findITerm CLK] disconnect
                     [$inst findITerm CLK] connect [[$previous findITerm CLK] getNet]
+                    # beside that flop, so that the leaf's wire to the latch stays short
+                    lassign [$previous getLocation] x y
+                    $inst setLocation $x $y
                     puts $out "$chain $position $latch [[$inst getMaster] getName] [dict get $domain_of [$previous getName]]"
                     incr position
                     set shift_net [[$inst findITerm Q] getNet]
@@ -233,6 +236,8 @@ namespace eval scan_reorder {
             lappend swept_nets [[$input getNet] getName]
             $input disconnect
             $input connect $shift_net
+            lassign [$previous getLocation] x y
+            $buffer setLocation $x $y
         }
         close $out
         set removed [sweep $swept_nets]

@@ -139,7 +139,21 @@ set report [open $::env(BUILD)/scan_chains.txt w]
 puts $report "# chain position instance master clock edge"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous NULL
-    set shift_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # scan_in[i] reaches its chain through a buffer of its own at the port
+    set term [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$term getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_port_$chain"]
+        $term connect $port_net
+    }
+    set shift_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $shift_net
+    set port_box [$term getBBox]
+    $buffer setLocation [expr {max([$core xMin], min([$port_box xMin], [$core xMax] - 2 * $dbu))}] \
+        [expr {max([$core yMin], min([$port_box yMin], [$core yMax] - 2 * $dbu))}]
+    $buffer setPlacementStatus PLACED
     set position 0
     foreach flop [lindex $chains $chain] {
         set domain [dict get $flops $flop]

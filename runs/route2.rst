@@ -120,8 +120,8 @@ Own checks on the final database
 
 * ``make check-scan`` (scan shift simulation) on the final database: did not run in the
   ``make signoff`` call. The netlist that it writes kept the fill cells, which have no model,
-  and Icarus stopped (exit 79). The script now leaves fill out of the netlist; the check run
-  again on the route-2 database is recorded in ``runs/runs.rst``.
+  and Icarus stopped (exit 79). The script now leaves fill out of the netlist, and run again on
+  the route-2 database it shifted a pattern through all 16 chains (``runs/runs.rst``).
 * ``make check-reset-x``: passed, every control output known after each reset alone and all
   together.
 * ``make check-targets`` on the final database: SLVT 5,886 of 54,682 cells, 10.76% (limit

@@ -90,6 +90,9 @@ Runs route-1 and route-2 have clock trees. Route-1's setup and hold come from gl
 parasitics; route-2's from OpenRCX extraction of the routed database (``make report``).
 Route-2's sign-off run adds the shift mode and the SS, TT and FF corners of the command: its
 misses are in ``route2.rst`` and ``signoff/pending``, its figures in ``signoff.csv``.
+``make check-scan`` on route-2's final database, run again after the script was made to leave
+fill out of its netlist, shifted a random pattern through all 16 chains (740 or 741 cycles,
+inverted where the count is odd) in 146 s.
 
 The records of the runs that decided something are ``synthesis.rst``,
 ``placement.rst``, ``route.rst`` and ``route2.rst``. ``slrx_place.png`` is the layout of run

@@ -1,6 +1,6 @@
 # Bumps are 16 um wide, in rows 50 um apart. Along a row VDD and VSS alternate, so each rail's bumps
 # are 50 um apart both ways. A bump sits over an M9 strap of its rail and feeds it at points 4 um apart
-# along the strap's centre line.
+# along the strap's centre line; the straps may be denser than the bumps.
 set bump 16.0
 set pitch 50.0
 set offsets {-6.0 -2.0 2.0 6.0}
@@ -30,13 +30,17 @@ foreach rail {VDD VSS} {
     dict set straps $rail [lsort -real $centres]
 }
 
-# The rails' straps interleave, VSS just west of VDD, so every second strap of each rail carries bumps,
-# VSS one strap later than VDD.
+# The rails' straps interleave. VDD bumps stand over the first VDD strap and every strap a bump pitch
+# east of it; VSS bumps half a pitch east of the first VSS strap and every pitch after that.
 set columns [dict create VDD {} VSS {}]
-foreach rail {VDD VSS} first {0 1} {
+foreach rail {VDD VSS} shift [list 0.0 [expr {$pitch / 2}]] {
     set centres [dict get $straps $rail]
-    for {set i $first} {$i < [llength $centres]} {incr i 2} {
-        dict lappend columns $rail [lindex $centres $i]
+    set origin [expr {[lindex $centres 0] + $shift}]
+    foreach x $centres {
+        set off [expr {fmod($x - $origin + 1000 * $pitch, $pitch)}]
+        if {$x >= $origin - 0.01 && ($off < 0.01 || $off > $pitch - 0.01)} {
+            dict lappend columns $rail $x
+        }
     }
 }
 foreach rail {VDD VSS} {

@@ -31,8 +31,9 @@ from the freeze.
 
 Figures name the run in `runs/runs.rst` that made them. Bench figures come from the
 workload run of `signoff run signoff/slrx.toml --only lock,design,bench` at commit 64bb295.
-Route-2 figures come from its whole sign-off run (`runs/signoff.csv`) or, where marked
-`make report`, from OpenRCX extraction of its final database.
+Run route-2 was built at commit 038af81; its figures come from its whole sign-off run
+(`runs/signoff.csv`) or, where marked `make report`, from OpenRCX extraction of its final
+database.
 
 | target | limit | measured | run |
 |---|---|---|---|
