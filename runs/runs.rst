@@ -86,14 +86,26 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; drc passed
      - 54,682 cells, 18,596 um2, 63%
 
-Runs route-1 and route-2 have clock trees. Route-1's setup and hold come from global-route
-parasitics; route-2's from OpenRCX extraction of the routed database (``make report``).
-Route-2's sign-off run adds the shift mode and the SS, TT and FF corners of the command: its
-misses are in ``route2.rst`` and ``signoff/pending``, its figures in ``signoff.csv``.
+   * - route-3
+     - bb0787b
+     - GDS and the whole sign-off run
+     - -32.1
+     - -263.0
+     - +18.9 slow, +1.6 fast
+     - 0
+     - 0 router markers; drc passed
+     - 55,611 cells, 18,589 um2, 63%
+
+Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
+parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
+(``make report``). Their sign-off runs add the shift mode and the SS, TT and FF corners of
+the command: the misses are in ``route2.rst`` and ``route3.rst`` and, for the latest run,
+``signoff/pending``; ``signoff.csv`` holds route-3's figures.
 ``make check-scan`` on route-2's final database, run again after the script was made to leave
 fill out of its netlist, shifted a random pattern through all 16 chains (740 or 741 cycles,
 inverted where the count is odd) in 146 s.
 
 The records of the runs that decided something are ``synthesis.rst``,
-``placement.rst``, ``route.rst`` and ``route2.rst``. ``slrx_place.png`` is the layout of run
-place-3, ``slrx_route2.png`` that of run route-2.
+``placement.rst``, ``route.rst``, ``route2.rst`` and ``route3.rst``. ``slrx_place.png`` is the
+layout of run place-3, ``slrx_route2.png`` and ``slrx_route3.png`` those of runs route-2 and
+route-3.
