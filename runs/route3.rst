@@ -133,7 +133,7 @@ Open after route-3
 * Clock-pin slew on eight gated leaf nets; the tree builder's leaf wires run long there.
 * One scan input's hold in shift, 22.5 ps.
 * Seven signal pins over the slew limit, up to 48.5 ps.
-* A timing ECO after detailed routing. A second trial on this run's routed database kept the
-  global-route guides only on the 63 nets that it changed; the detailed router then still
-  worked through the whole die, at 20 GB after 20% of its first pass. Its result is in
-  ``runs/runs.rst`` if it finished in this session.
+* A timing ECO after detailed routing. A second trial from a new session on this run's routed
+  database (9 cells added, 13 resized, 63 nets to route again) kept the global-route guides
+  only on those 63 nets; the detailed router still worked through the whole die and stood at
+  693,910 markers at 30% of its first pass, at 20 GB, when it was stopped.
