@@ -137,3 +137,9 @@ Open after route-3
   database (9 cells added, 13 resized, 63 nets to route again) kept the global-route guides
   only on those 63 nets; the detailed router still worked through the whole die and stood at
   693,910 markers at 30% of its first pass, at 20 GB, when it was stopped.
+  A third trial ran the ECO inside the routing session, after ``detailed_route``, where the
+  router keeps its state. It reproduced route-3's detailed route (0 markers, -32.1 ps and
+  +1.6 ps after extraction), but ``global_route -start_incremental`` then stopped with
+  EST-0104 (inconsistent parasitics state) once the extracted SPEF had been read, so no repair
+  ran and the change is not in the flow. The next trial keeps the repair on global-route
+  parasitics in that session, or drops the SPEF before the incremental route.
