@@ -136,14 +136,25 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-set def $build/objects/${stem}_held.def
-file mkdir [file dirname $def]
-write_def $def
+
+# Where much of the die is routed again (the kit update reroutes half the nets), fixed neighbours
+# stood at 58 markers after seven passes, so the others stay ordinary and the router may move them.
+set share [expr {double($rerouted) / ($rerouted + [llength $held] / 2)}]
+if {$share > 0.05} {
+    set held {}
+}
 set names {}
 foreach {net wire} $held {
     dict set names [$net getName] 1
 }
-puts "eco $stem: [hold_nets $def $names] nets held as special wiring"
+if {[dict size $names]} {
+    set def $build/objects/${stem}_held.def
+    file mkdir [file dirname $def]
+    write_def $def
+    hold_nets $def $names
+    file delete $def
+}
+puts [format "eco %s: %d nets held as special wiring, %d to route (%.1f%%)" $stem [dict size $names] $rerouted [expr {100 * $share}]]
 foreach {net wire} $held {
     $wire detach
     $net setSpecial
@@ -161,7 +172,6 @@ foreach {net wire} $held {
     $net clearSpecial
     $wire attach $net
 }
-file delete $def
 global_connect
 if {$violations > 0} {
     write_db $build/${stem}_failed.odb
