@@ -160,8 +160,16 @@ foreach {net wire} $held {
     $net setSpecial
 }
 
+# With nets held, the access points stored by flow/eco.tcl are used, since the router stops on a
+# special net's pin when it looks for them. With none held, it finds them again itself: the kit
+# update's trial (51.5% of the nets rerouted) stopped on stored ones in its second pass (DRT-1231
+# on the SE and SI pins of two replaced scan flops).
 set start [clock seconds]
-detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -no_pin_access
+if {[llength $held]} {
+    detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -no_pin_access
+} else {
+    detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -drc_report_iter_step 5
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco $stem detailed route: [expr {[clock seconds] - $start}] s, $violations violations, $rerouted nets routed"
 
