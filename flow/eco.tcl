@@ -131,12 +131,22 @@ estimate_parasitics -placement
 puts "eco $stem: [annotate] nets without wires, timed on placement estimates"
 report_slack "$stem start, extracted"
 
-# repairs, until timing is met or a round gains nothing
+# slew and capacitance misses against the Liberty limits, at either corner
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+puts "eco $stem start: [electrical_misses] slew and capacitance misses"
+
+# repairs, until timing and the electrical limits are met or a round gains nothing
+# Run route-6 ended routing with 8 pins up to 14 ps over the 320 ps slew limit at SS and 9 pins
+# 1 ps over at FF, with every slack met, so a round also starts on slew and capacitance misses.
+# The margins are those of the global-route repair (flow/route.tcl).
 set start [clock seconds]
 global_route -start_incremental
 set slack [worst_slack]
-for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
-    repair_design
+set misses [electrical_misses]
+for {set round 1} {$round <= 3 && ($slack < 0 || $misses > 0)} {incr round} {
+    repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
     # the scan inputs' hold as in shift (see flow/cts.tcl)
     unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
@@ -145,10 +155,13 @@ for {set round 1} {$round <= 3 && $slack < 0} {incr round} {
     report_slack "$stem round $round, estimated"
     puts "eco $stem round $round: [annotate] nets estimated"
     report_slack "$stem round $round, extracted where unchanged"
-    if {[worst_slack] <= $slack} {
+    set now [electrical_misses]
+    puts "eco $stem round $round: $now slew and capacitance misses"
+    if {[worst_slack] <= $slack && $now >= $misses} {
         break
     }
-    set slack [worst_slack]
+    set slack [expr {max($slack, [worst_slack])}]
+    set misses [expr {min($misses, $now)}]
 }
 
 # legalize new and resized cells only

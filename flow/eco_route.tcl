@@ -140,7 +140,7 @@ foreach net [$block getNets] {
 # Where much of the die is routed again (the kit update reroutes half the nets), fixed neighbours
 # stood at 58 markers after seven passes, so the others stay ordinary and the router may move them.
 set share [expr {double($rerouted) / ($rerouted + [llength $held] / 2)}]
-if {$share > 0.05} {
+if {$share > 0.05 || $rerouted == 0} {
     set held {}
 }
 set names {}
@@ -165,12 +165,16 @@ foreach {net wire} $held {
 # update's trial (51.5% of the nets rerouted) stopped on stored ones in its second pass (DRT-1231
 # on the SE and SI pins of two replaced scan flops).
 set start [clock seconds]
-if {[llength $held]} {
+if {$rerouted == 0} {
+    puts "eco $stem: no net to route"
+    set violations 0
+} elseif {[llength $held]} {
     detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -no_pin_access
+    set violations [drt::detailed_route_num_drvs]
 } else {
     detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -drc_report_iter_step 5
+    set violations [drt::detailed_route_num_drvs]
 }
-set violations [drt::detailed_route_num_drvs]
 puts "eco $stem detailed route: [expr {[clock seconds] - $start}] s, $violations violations, $rerouted nets routed"
 
 foreach {net wire} $held {

@@ -1,6 +1,7 @@
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
-read_db $build/5_route.odb
+# the routed database after the post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl)
+read_db $build/5_eco.odb
 set block [ord::get_db_block]
 
 # The placer fills each gap with the threshold voltage of its neighbours, so every flavour is offered.
