@@ -2,7 +2,10 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/5_eco.odb"}]
 set stem [file rootname [file tail $output]]
-read_db $build/${stem}_repair.odb
+# A retry starts from the database of the try before it (see the end of the routing below).
+set try [expr {[info exists ::env(ECO_ROUTE_TRY)] ? $::env(ECO_ROUTE_TRY) : 1}]
+set tries 3
+read_db [expr {$try > 1 ? "$build/${stem}_try[expr {$try - 1}].odb" : "$build/${stem}_repair.odb"}]
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -169,7 +172,9 @@ if {$rerouted == 0} {
     puts "eco $stem: no net to route"
     set violations 0
 } elseif {[llength $held]} {
-    detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -no_pin_access
+    # Held neighbours can't give way, so a marker that stays for the last ten passes stays for good
+    # (route-6's ECO: 3 markers from the 9th pass to the 64th).
+    detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -no_pin_access -droute_end_iter 20
     set violations [drt::detailed_route_num_drvs]
 } else {
     detailed_route -output_drc $build/reports/${stem}_drc.rpt -verbose 1 -drc_report_iter_step 5
@@ -185,9 +190,73 @@ foreach {net wire} $held {
     $wire attach $net
 }
 global_connect
+
+# Markers left against held wiring: the signal nets named in them lose their wires, get new guides
+# from an incremental global route, and are routed again in a new session with everything else
+# held, since the router keeps its view of the nets for the rest of a session.
+proc marker_nets {report} {
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach token [regexp -all -inline {net:\S+} $line] {
+                dict set nets [string range $token 4 end] 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $nets]
+}
+if {$violations > 0 && [llength $held] && $try < $tries} {
+    set block [ord::get_db_block]
+    set marked {}
+    foreach name [marker_nets $build/reports/${stem}_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend marked $net
+        }
+    }
+    if {![llength $marked]} {
+        write_db $build/${stem}_failed.odb
+        error "eco $stem: $violations routing violations on no signal net, see $build/reports/${stem}_drc.rpt"
+    }
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3 0.4
+    set_global_routing_layer_adjustment M4-M7 0.2
+    global_route -start_incremental
+    set detached {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL" && $net ni $marked} {
+            $wire detach
+            lappend detached $net $wire
+        }
+    }
+    foreach net $marked {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        grt::add_net_to_route $net
+    }
+    global_route -end_incremental
+    foreach net $marked {
+        if {![llength [$net getGuides]]} {
+            error "eco $stem try $try: net [$net getName] got no route guides"
+        }
+    }
+    foreach {net wire} $detached {
+        $wire attach $net
+    }
+    puts "eco $stem try $try: $violations markers, [llength $marked] nets named in them routed again: [join [lmap net $marked {$net getName}] { }]"
+    write_db $build/${stem}_try$try.odb
+    set ::env(ECO_ROUTE_TRY) [expr {$try + 1}]
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr
+    exit 0
+}
 if {$violations > 0} {
     write_db $build/${stem}_failed.odb
-    error "eco $stem: $violations routing violations, see $build/reports/${stem}_drc.rpt"
+    error "eco $stem: $violations routing violations after $try tries, see $build/reports/${stem}_drc.rpt"
 }
 write_db $output
 
