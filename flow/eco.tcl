@@ -164,6 +164,77 @@ for {set round 1} {$round <= 3 && ($slack < 0 || $misses > 0)} {incr round} {
     set misses [expr {min($misses, $now)}]
 }
 
+# Pins still over the slew limit on the extracted parasitics: repair_design judges a net by its
+# own estimate, and the scan-enable net of route-6's parser stage FIFO (85 loads behind the
+# scan_en port's BUFx16f) stayed 1 ps over at FF. The loads of such a net that lie farther from the
+# driver than its median load go behind a new buffer placed at their centre.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        set box [[sta::sta_to_db_port $pin] getBBox]
+    } else {
+        set box [[$iterm getInst] getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split 0
+set split_nets {}
+foreach name [slew_violators] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    dict set split_nets [get_full_name [get_nets -of_objects $pin]] $name
+}
+dict for {net_name name} $split_nets {
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        puts "eco $stem: slew miss at $name on net $net_name with no single driving pin, left"
+        continue
+    }
+    lassign [pin_xy $driver] dx dy
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        lassign [pin_xy $load] x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $load $x $y]
+    }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    if {[llength $far] < 2} {
+        puts "eco $stem: slew miss at $name on net $net_name of [llength $loads] loads, left"
+        continue
+    }
+    set sx 0
+    set sy 0
+    foreach load $far {
+        set sx [expr {$sx + [lindex $load 2]}]
+        set sy [expr {$sy + [lindex $load 3]}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {double($sx) / [llength $far] / $dbu}]
+    set y [expr {double($sy) / [llength $far] / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -load_pins [lmap load $far {lindex $load 1}] \
+        -location [list $x $y] -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    puts [format "eco %s: net %s split, %d of %d loads behind eco_slew_%d at (%.1f, %.1f) um" \
+        $stem $net_name [llength $far] [llength $loads] $split $x $y]
+    incr split
+}
+if {$split} {
+    puts "eco $stem: [annotate] nets estimated after $split splits"
+    report_slack "$stem after splits, extracted where unchanged"
+    puts "eco $stem after splits: [electrical_misses] slew and capacitance misses"
+}
+
 # legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -247,11 +318,17 @@ foreach net [$block getNets] {
 set report $build/reports/${stem}_congestion.rpt
 file delete $report
 global_route -end_incremental -congestion_report_file $report
-# Nets that keep their wires lose their guides: the router holds them as fixed wiring
-# (flow/eco_route.tcl).
+# Where much of the die is routed again (over 5% of the nets, as flow/eco_route.tcl decides),
+# nets that keep their wires lose their guides, and the router holds them as fixed wiring.
+# Otherwise flow/eco_route.tcl holds them as special wiring, and they keep the guides of the
+# frozen global route: a net named in a marker is then released in the next try and may be
+# moved within them.
+set share [expr {double([llength $rerouted]) / ([llength $rerouted] + [llength $held] / 2)}]
 foreach {net wire} $held {
     $wire attach $net
-    $net clearGuides
+    if {$share > 0.05} {
+        $net clearGuides
+    }
 }
 if {[file exists $report]} {
     error "eco $stem: the incremental global route overflows, see $report"

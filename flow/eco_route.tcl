@@ -126,6 +126,15 @@ proc hold_rect {swire layer x1 y1 x2 y2} {
     }
 }
 
+# nets named in the markers of the try before, which keep their wires but are not held
+set released {}
+if {$try > 1} {
+    set file [open $build/${stem}_try[expr {$try - 1}].nets]
+    foreach name [split [string trim [read $file]] "\n"] {
+        dict set released $name 1
+    }
+    close $file
+}
 set held {}
 set rerouted 0
 foreach net [$block getNets] {
@@ -133,7 +142,9 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {[dict exists $released [$net getName]]} {
+        incr rerouted
+    } elseif {$wire ne "NULL"} {
         lappend held $net $wire
     } elseif {[$net getTermCount] > 1} {
         incr rerouted
@@ -154,11 +165,26 @@ if {[dict size $names]} {
     set def $build/objects/${stem}_held.def
     file mkdir [file dirname $def]
     write_def $def
-    hold_nets $def $names
+    set count [hold_nets $def $names]
+    if {$count != [dict size $names]} {
+        error "eco $stem: $count of [dict size $names] nets found in $def to hold"
+    }
     file delete $def
 }
 puts [format "eco %s: %d nets held as special wiring, %d to route (%.1f%%)" $stem [dict size $names] $rerouted [expr {100 * $share}]]
+# A special net with guides stops the router (DRT-0053), so held nets lose theirs while they are
+# held and get them back after, for a net that a later try releases.
+set guides {}
 foreach {net wire} $held {
+    set kept {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    if {[llength $kept]} {
+        dict set guides $net $kept
+    }
+    $net clearGuides
     $wire detach
     $net setSpecial
 }
@@ -187,6 +213,12 @@ foreach {net wire} $held {
         odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    if {[dict exists $guides $net]} {
+        foreach guide [dict get $guides $net] {
+            lassign $guide layer via x1 y1 x2 y2 congested
+            odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+        }
+    }
     $wire attach $net
 }
 global_connect
@@ -220,35 +252,13 @@ if {$violations > 0 && [llength $held] && $try < $tries} {
         write_db $build/${stem}_failed.odb
         error "eco $stem: $violations routing violations on no signal net, see $build/reports/${stem}_drc.rpt"
     }
-    set_global_routing_layer_adjustment M2 0.5
-    set_global_routing_layer_adjustment M3 0.4
-    set_global_routing_layer_adjustment M4-M7 0.2
-    global_route -start_incremental
-    set detached {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL" && $net ni $marked} {
-            $wire detach
-            lappend detached $net $wire
-        }
-    }
-    foreach net $marked {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        grt::add_net_to_route $net
-    }
-    global_route -end_incremental
-    foreach net $marked {
-        if {![llength [$net getGuides]]} {
-            error "eco $stem try $try: net [$net getName] got no route guides"
-        }
-    }
-    foreach {net wire} $detached {
-        $wire attach $net
-    }
-    puts "eco $stem try $try: $violations markers, [llength $marked] nets named in them routed again: [join [lmap net $marked {$net getName}] { }]"
+    # They keep their wires and guides and are not held in the next try, so the router may move
+    # them. (The incremental global route routes only nets whose pins moved, so it can't give them
+    # new guides.)
+    set file [open $build/${stem}_try$try.nets w]
+    puts $file [join [lmap net $marked {$net getName}] "\n"]
+    close $file
+    puts "eco $stem try $try: $violations markers, [llength $marked] nets named in them released: [join [lmap net $marked {$net getName}] { }]"
     write_db $build/${stem}_try$try.odb
     set ::env(ECO_ROUTE_TRY) [expr {$try + 1}]
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@ stdout 2>@ stderr

@@ -106,6 +106,26 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; drc passed
      - 8,195 um2 of cells, 18,529 um2 with macros
 
+   * - route-5
+     - 35c948c
+     - detailed route, stopped in its second pass when the session ended; frozen outline
+     - -3.5 at global route, repaired
+     - -3.5
+     - +33.6 slow, +14.2 fast, global route
+     - 0
+     - 2,572 in the second pass when stopped
+     - die 222.048 x 140.400 um, 56.24% at floorplan
+
+   * - route-6
+     - 85a3e7f
+     - GDS and the whole sign-off run (at eae6ec3); route-5's tree, fanout bound 100 at global route
+     - +6.6
+     - 0
+     - +26.4 slow, +7.8 fast
+     - 0
+     - 0 router markers; drc passed
+     - 8,243 um2 of cells, 31,175.5 um2 die
+
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
 
@@ -132,7 +152,7 @@ fill out of its netlist, shifted a random pattern through all 16 chains (740 or 
 inverted where the count is odd) in 146 s.
 
 The records of the runs that decided something are ``synthesis.rst``,
-``placement.rst``, ``route.rst``, ``route2.rst``, ``route3.rst`` and ``route4.rst``, and
+``placement.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``, ``route4.rst`` and ``route6.rst``, and
 ``kit_margin.rst`` for the kit update's margin study. ``slrx_place.png`` is the layout of run
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
 route-2 to route-4.
