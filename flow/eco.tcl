@@ -318,17 +318,15 @@ foreach net [$block getNets] {
 set report $build/reports/${stem}_congestion.rpt
 file delete $report
 global_route -end_incremental -congestion_report_file $report
-# Where much of the die is routed again (over 5% of the nets, as flow/eco_route.tcl decides),
-# nets that keep their wires lose their guides, and the router holds them as fixed wiring.
-# Otherwise flow/eco_route.tcl holds them as special wiring, and they keep the guides of the
-# frozen global route: a net named in a marker is then released in the next try and may be
-# moved within them.
-set share [expr {double([llength $rerouted]) / ([llength $rerouted] + [llength $held] / 2)}]
+# Nets that keep their wires keep the guides of the frozen global route too. Where flow/eco_route.tcl
+# holds them as special wiring it takes the guides off while they are held, and a net named in a
+# marker is released in the next try and may be moved within them. Where much of the die is routed
+# again (over 5% of the nets) they stay ordinary: the kit update's trials cleared their guides, and
+# both stopped in the second pass with DRT-1231 (a pin without access point) on SE and SI pins of
+# replaced scan flops. Nets with wires but no guides are the likely cause; a trial with the guides
+# kept has not run yet.
 foreach {net wire} $held {
     $wire attach $net
-    if {$share > 0.05} {
-        $net clearGuides
-    }
 }
 if {[file exists $report]} {
     error "eco $stem: the incremental global route overflows, see $report"

@@ -1,0 +1,71 @@
+==================================================
+Post-route ECO stage and kit-update trial, route-6
+==================================================
+
+The post-route ECO stage (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``eco/eco.mk``) runs
+between detailed routing and fill. It reads the SPEF that ``flow/report.tcl`` extracts from
+the routed database in a session of its own, repairs slack, slew and capacitance, legalizes
+only new and resized cells, routes the nets whose pins changed with every other net held as
+special wiring, and times the result on a new extraction. These trials ran on run route-6's
+routed database (``runs/route6.rst``), in a worktree per commit and at 8 threads.
+
+Frozen design
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (commit)
+     - what changed
+     - result
+   * - eco-1 (0dc8976)
+     - the stage in the frozen flow; a repair round also starts on slew and capacitance misses
+     - 17 misses at start, 9 after two rounds; 38 cells added, 7 resized, 91 nets to route,
+       58,678 held; 3 markers (M2 shorts between held wires and the nets of new buffers) from
+       the 9th pass to the 64th, 1,092 s; failed
+   * - eco-2 (0f684c5, scratch)
+     - a retry in a new session for the nets named in the markers, with guides over their pins'
+       box made by hand
+     - the router stopped with DRT-0053 (``updateGCWorker cannot find frNet``); with the
+       held nets' guides left in place it stopped the same way in the first try: a special net
+       with guides stops the router
+   * - eco-3 (1d9c6a4 without the net split)
+     - held nets lose their guides only while they are held; the released nets of a retry keep
+       their wires and guides and are routed as ordinary nets
+     - try 1: 3 markers after 20 passes (453 s); try 2, 6 nets released: 0 markers in 85 s.
+       Extracted after the stage: setup WNS +4.6 ps at SS, hold +26.5 ps at SS and +6.7 ps at
+       FF; 9 scan-enable pins of the parser stage FIFO still 0.1 to 1.0 ps over 320 ps at FF,
+       on net ``net220`` (84 loads behind the scan_en port's BUFx16f), which ``repair_design``
+       judges on its own estimate and leaves
+   * - eco-4 (1d9c6a4)
+     - a net with slew misses left on the extracted parasitics is split: its loads beyond the
+       median distance from the driver go behind a new BUFx12f at their centre
+     - see ``runs/route6.rst``, section "ECO and sign-off"
+
+The stage's own timing of route-6's routed database before any change (+6.6 ps of setup at
+SS, +7.8 ps of hold at FF) equals the whole sign-off's figures for the same database.
+
+Kit update, trial kit-2
+=======================
+
+``make build/slrx/eco/5_eco.odb`` at commit eae6ec3 on route-6's final database, with the
+raised layer RC and extraction rules and the kit's banned cells added to the don't-use list:
+
+- ``eco/kit_start.tcl``: 18,938 banned instances replaced, 981 of them re-expressed with two
+  cells, 25,099 extra sites (365.9 um2); 16,535 instances new, replaced or moved, and 31,462
+  nets to route again.
+- ``flow/eco.tcl``: timing at the start with the raised rules, the new nets estimated: setup
+  WNS -101.5 ps (TNS -1,262.4 ps) at SS, hold -3.1 ps at FF. After two rounds, estimated:
+  +8.0 ps and +7.6 ps; 12 cells added, 4 resized, 8 swapped in place. 8 min 18 s.
+- ``flow/eco_route.tcl``: 52.7% of the nets to route, so none held. 29,845 markers after
+  the first pass, 3,253 after the second; the third stopped with DRT-1231 (a pin without
+  access point) on ``u_control.key[124]$_SDFFE_PN0P_/SE`` and
+  ``u_egress.u_desc_buffer.spare_data[80]$_DFFE_PP_/SI``, after 65 min 50 s. The earlier
+  trial on route-3's database stopped the same way with access points stored by
+  ``flow/eco.tcl``; this one let the router find them itself, so stored access points are
+  not the cause. In both, ``flow/eco.tcl`` had taken the guides off every net that kept its
+  wires. It keeps them now; that has not been run.
+
+No kit-update ECO database has been routed, so the kit-update sign-off
+(``signoff/slrx_eco.toml``), the banned count and the changed-instance share of an ECO netlist
+have not run.
