@@ -40,7 +40,10 @@ Frozen design
    * - eco-4 (1d9c6a4)
      - a net with slew misses left on the extracted parasitics is split: its loads beyond the
        median distance from the driver go behind a new BUFx12f at their centre
-     - see ``runs/route6.rst``, section "ECO and sign-off"
+     - 0 misses after the split; 39 cells added, 7 resized, 93 nets routed (try 1: 3 markers
+       after 20 passes, 483 s; try 2, 6 nets released: 0 markers, 85 s). Setup WNS +4.5 ps at
+       SS and hold +6.7 ps at FF, the same as the whole sign-off of the result, which passed
+       (``runs/route6.rst``, section "ECO and sign-off")
 
 The stage's own timing of route-6's routed database before any change (+6.6 ps of setup at
 SS, +7.8 ps of hold at FF) equals the whole sign-off's figures for the same database.
@@ -64,7 +67,9 @@ raised layer RC and extraction rules and the kit's banned cells added to the don
   trial on route-3's database stopped the same way with access points stored by
   ``flow/eco.tcl``; this one let the router find them itself, so stored access points are
   not the cause. In both, ``flow/eco.tcl`` had taken the guides off every net that kept its
-  wires. It keeps them now; that has not been run.
+  wires. It keeps them now (commit d0a6645). Trial kit-3 with that change started on the same
+database but was stopped by a memory guard at 17:44, in its first routing pass, when it and
+the frozen design's sign-off together left under 4 GB free; it gave no result.
 
 No kit-update ECO database has been routed, so the kit-update sign-off
 (``signoff/slrx_eco.toml``), the banned count and the changed-instance share of an ECO netlist

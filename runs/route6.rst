@@ -50,7 +50,7 @@ Open: electrical. 8 pins over the 320 ps slew limit at SS in both modes, worst 3
 of ``u_parser.u_stage`` FIFO flops. Route-4's two nets of 186 and 152 loads are gone: the
 fanout bound split them at global route. The misses are small and scattered, which is the
 post-route ECO stage's work (``flow/eco.tcl``): it is now part of the frozen flow, between
-routing and fill.
+routing and fill (section "ECO and sign-off").
 
 The setup slack of +6.6 ps is the sign-off's worst over all corners; the ECO stage's own timing
 of the same routed database, from an OpenRCX extraction in a separate session
@@ -60,3 +60,51 @@ The own scripts of ``make signoff`` did not run to their end on this database: t
 sub-makes were started without the flags that mark the reused stage databases as current, and
 one of them began to place the design again, so it was stopped. The scan domain check ran and
 passed.
+
+ECO and sign-off
+================
+
+The post-route ECO stage of commit 1d9c6a4 (trial eco-4 of ``runs/eco.rst``) ran on route-6's
+routed database: two repair rounds on the extracted parasitics left 9 slew misses on the
+scan-enable net ``net220``, which was split behind one BUFx12f; 39 cells were added and 7
+resized, 93 nets routed with 58,677 held (3 markers after 20 passes, 6 nets released, 0 markers
+after the second try, 483 s and 85 s). Fill, final database and GDS followed with
+``flow/final.tcl``.
+
+``signoff run signoff/slrx.toml -j 6 --record`` at commit a69571f, with ``signoff/pending``
+empty: ``SIGNOFF PASS slrx: 29 passed``. Recorded in ``signoff.csv``: setup slack +4.5 ps,
+hold slack +6.7 ps, 50,664 timed endpoints, cell area 8,247.6 um2, die 31,175.5 um2,
+413,110 um of wire, 44.97 mW. The stage's own timing after routing (a new extraction in its
+own session) gave setup WNS +4.5 ps at SS and hold +6.7 ps at FF, the same as the sign-off.
+
+Own checks on the final database, each run by its make target: ``make check-scan`` shifted a
+pattern through all 16 chains (742 or 743 cycles) in 183 s; ``make check-reset-x`` passed;
+``make check-targets``: SLVT 6,083 of 57,538 cells (10.57%), utilization 56.24% at floorplan
+and 63.19% final; ``make check-floorplan`` passed every item, the scan output domains
+included; ``make report``: WNS +4.5 ps at SS, hold +26.5 ps at SS and +6.7 ps at FF, no
+endpoint below zero; ``make clock-skew``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS insertion min / mean / max (ps)
+     - skew SS / TT / FF (ps)
+   * - clk_core (10,432 pins, 8 macros)
+     - 272.7 / 313.4 / 363.7
+     - 91.0 / 71.8 / 62.1
+   * - clk_dec (1,383 pins)
+     - 177.0 / 182.7 / 195.4
+     - 18.4 / 9.8 / 8.7
+   * - clk_reg (84 pins)
+     - 129.5 / 134.2 / 135.6
+     - 6.1 / 4.0 / 2.9
+
+Route-5's tree, which route-6 keeps, has 11 ps more clk_core skew at SS than route-4's
+(79.9 ps); both come from the same tree scripts on different placements.
+
+Margin for the kit update: the setup margin reached is +4.5 ps at SS and the hold margin
++6.7 ps at FF. The margin study on route-3's database costs about 56 ps of setup and 3.7 ps of
+hold at FF (``kit_margin.rst``), and kit trial kit-2 on route-6's final database started at
+-101.5 ps of setup at SS with the replacements in and the new nets estimated
+(``eco.rst``), so the kit-update ECO's repair has to find all of it.

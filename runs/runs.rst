@@ -126,6 +126,16 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; drc passed
      - 8,243 um2 of cells, 31,175.5 um2 die
 
+   * - route-6 with ECO
+     - 1d9c6a4
+     - post-route ECO stage, GDS, whole sign-off run (at a69571f): SIGNOFF PASS
+     - +4.5
+     - 0
+     - +26.5 slow, +6.7 fast
+     - 0
+     - 0 router markers; drc passed
+     - 8,248 um2 of cells, 31,175.5 um2 die
+
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
 
@@ -141,12 +151,15 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - route-4
      - 291.5 / 330.4 / 371.4
      - 79.9
+   * - route-6 with ECO
+     - 272.7 / 313.4 / 363.7
+     - 91.0
 
 Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
 parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
 (``make report``). Their sign-off runs add the shift mode and the SS, TT and FF corners of
 the command: the misses are in ``route2.rst`` and ``route3.rst`` and, for the latest run,
-``signoff/pending``; ``signoff.csv`` holds route-3's figures.
+``signoff/pending``; ``signoff.csv`` holds the figures of the latest recorded run.
 ``make check-scan`` on route-2's final database, run again after the script was made to leave
 fill out of its netlist, shifted a random pattern through all 16 chains (740 or 741 cycles,
 inverted where the count is odd) in 146 s.
@@ -155,4 +168,6 @@ The records of the runs that decided something are ``synthesis.rst``,
 ``placement.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``, ``route4.rst`` and ``route6.rst``, and
 ``kit_margin.rst`` for the kit update's margin study. ``slrx_place.png`` is the layout of run
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
-route-2 to route-4.
+route-2 to route-4, and ``slrx_route6.png`` the final layout of route-6 after its ECO. The
+post-route ECO stage's trials and the kit-update trial kit-2 are in ``eco.rst``;
+``signoff.csv`` holds the figures of route-6's sign-off.
