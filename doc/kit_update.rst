@@ -99,4 +99,13 @@ Runs
 
 The study ran on a rebuild of commit 4efbecb, the design of run route-3, whose extracted timing
 equals route-3's. The ECO (``make eco-kit``) and its sign-off (``signoff/slrx_eco.toml``) are
-written and have not yet run on a frozen database.
+written and have not yet given a routed database.
+
+The frozen design is now run route-6 with its post-route ECO (``runs/route6.rst``): SIGNOFF
+PASS with +4.5 ps of setup at SS and +6.7 ps of hold at FF on the installed kit. Trial kit-2
+(``runs/eco.rst``) ran the kit-update ECO's first stages on route-6's final database before
+its post-route ECO: 18,938 banned instances replaced, 981 re-expressed with two cells, 25,099
+extra sites (365.9 um2); with the raised rules and the new nets estimated from placement,
+setup at SS started at -101.5 ps (TNS -1,262.4 ps) and hold at FF at -3.1 ps, and two repair
+rounds estimated +8.0 ps and +7.6 ps. Its detailed route stopped on DRT-1231 in the third pass,
+so these are estimates before routing, not results of the ECO.
