@@ -20,7 +20,7 @@ whole sign-off, `signoff run signoff/slrx.toml -j 6 --record` at commit a69571f,
 `runs/signoff.csv`: **SIGNOFF PASS**, with `signoff/pending` empty and every own check passing
 on its final database. The kit-update ECO has not been routed: both trials
 stopped in detailed routing (`runs/eco.rst`), so `signoff/slrx_eco.toml`, the ECO's own
-targets, the hand-off views of both databases and release 1.0 are open.
+targets, the ECO's hand-off views and release 1.0 are open.
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -130,8 +130,10 @@ files by `make place`.
   d0a6645, and that trial (kit-3) was stopped by a memory guard before it gave a result. The
   ECO's sign-off (`signoff/slrx_eco.toml`), its banned count and changed-instance share, and
   the after-update figures of `doc/kit_update.rst` have not run.
-- **Hand-off views and release 1.0.** `make handoff` has not run on route-6's final database
-  or on an ECO database; no `--release` run has been made.
+- **Hand-off views and release 1.0.** `make handoff` ran on route-6's final database and its
+  read-back check passed (11 views: GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of
+  both modes); the views are build results and are not committed. It has not run on an ECO
+  database, and no `--release` run has been made.
 - **One-command rebuild.** Route-6 was built in stages with the committed scripts: synthesis
   to clock tree at 35c948c (route-5), routing at 85a3e7f, the post-route ECO, fill and GDS at
   1d9c6a4, the sign-off at a69571f; the stage scripts of those steps are the same at each of
