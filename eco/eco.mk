@@ -51,8 +51,10 @@ $(ECO_KIT)/5_eco_repair.odb: export ECO_SPEF = $(ECO_KIT)/5_kit.spef
 $(ECO_KIT)/5_eco_repair.odb: $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef flow/eco.tcl constraints/func.sdc
 	$(call stage,flow/eco.tcl)
 
-$(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl constraints/func.sdc
-	$(call stage,flow/eco_route.tcl)
+# routed by the post-route ECO stage, in rounds that mend a stop on a pin without access point
+$(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl eco/kit_route.sh eco/kit_access.tcl constraints/func.sdc
+	mkdir -p $(ECO_KIT)/logs
+	( time bash eco/kit_route.sh ) 2>&1 | tee $(ECO_KIT)/logs/kit_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # fill, final database, DEF, netlist and picture by the frozen flow's own final stage
 $(ECO_KIT)/6_final.odb: $(ECO_KIT)/5_eco.odb flow/final.tcl flow/picture.tcl

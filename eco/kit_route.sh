@@ -1,0 +1,53 @@
+#!/bin/bash
+# Routing of the kit update's ECO by the post-route ECO stage (flow/eco_route.tcl), in rounds.
+# The router can stop with DRT-1231 (a pin without access point) on a net that kept its wires
+# (trials kit-1 and kit-2: the SE and SI pins of two unchanged scan flops, in the second pass).
+# The nets on the pins named so far then lose their wires too, keep their guides, and routing
+# starts again from the repaired database (eco/kit_access.tcl). A round that stops for any other
+# reason, or names no new net, fails the stage.
+# Environment: BUILD (the ECO's folder), THREADS, and what flow/eco_route.tcl reads.
+set -u -o pipefail
+rounds=3
+pins=$BUILD/5_eco_access.pins
+nets=$BUILD/5_eco_access.nets
+rm -f "$pins" "$nets" "$BUILD"/5_eco_r*_repair.odb "$BUILD"/5_eco_r*.odb
+mkdir -p "$BUILD/logs"
+count=0
+for round in $(seq 1 $rounds); do
+    if [ "$round" -eq 1 ]; then
+        output=$BUILD/5_eco.odb
+    else
+        # flow/eco_route.tcl reads <stem>_repair.odb beside its output
+        output=$BUILD/5_eco_r$round.odb
+        ECO_ACCESS_IN=$BUILD/5_eco_repair.odb ECO_ACCESS_OUT=${output%.odb}_repair.odb \
+            ECO_ACCESS_PINS=$pins ECO_ACCESS_NETS=$nets \
+            openroad -no_init -no_splash -exit -threads "$THREADS" eco/kit_access.tcl || exit 1
+        previous=$count
+        count=$(wc -l < "$nets")
+        echo "kit route round $round: $count nets on DRT-1231 pins lose their wires (round before: $previous)"
+        if [ "$count" -le "$previous" ]; then
+            echo "kit route: round $((round - 1)) named no new net" >&2
+            exit 1
+        fi
+    fi
+    log=$BUILD/logs/eco_route_$round.log
+    echo "kit route round $round: $output"
+    ( time ECO_OUTPUT=$output openroad -no_init -no_splash -exit -threads "$THREADS" flow/eco_route.tcl ) 2>&1 | tee "$log"
+    if [ "${PIPESTATUS[0]}" -eq 0 ]; then
+        if [ "$output" != "$BUILD/5_eco.odb" ]; then
+            mv "$output" "$BUILD/5_eco.odb"
+        fi
+        echo "kit route: routed in round $round"
+        exit 0
+    fi
+    # pins named in DRT-1231, as the database spells them (brackets escaped)
+    found=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$log")
+    if [ -z "$found" ]; then
+        echo "kit route: round $round failed without DRT-1231, see $log" >&2
+        exit 1
+    fi
+    printf '%s\n' "$found" >> "$pins"
+    echo "kit route: round $round stopped on DRT-1231 at $(printf '%s\n' "$found" | wc -l) pins"
+done
+echo "kit route: still stopped after $rounds rounds" >&2
+exit 1
