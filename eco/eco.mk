@@ -77,3 +77,32 @@ $(ECO_KIT)/6_final.gds: $(ECO_KIT)/6_final.odb $(ECO_KIT)/objects/stream.lyt
 		-rd tech_file=$(ECO_KIT)/objects/stream.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_KIT)/logs/gds.log
 	! grep -i "warn" $(ECO_KIT)/logs/gds.log | grep -v -e "GDS_ALLOW_EMPTY" -e "DEF UNITS does not match"
+
+# The kit update's own targets on the ECO, which the sign-off command does not measure: banned
+# instances of its netlist (must be 0) and the changed share against the frozen final database
+# (eco/kit.mk, check-changes). Neither has the databases as prerequisites.
+BANNED_FILE = $(ECO_KIT)/6_final.v
+.PHONY: check-banned signoff-eco handoff-eco
+check-banned:
+	mkdir -p $(BUILD)/logs
+	set -o pipefail; CHECK_FILE=$(BANNED_FILE) $(OPENROAD) scripts/count_banned.tcl 2>&1 | tee $(BUILD)/logs/count_banned.log
+
+# The ECO to GDS, then its sign-off at the raised rules and every own script on its final
+# database. Each part runs even after another has failed. SIGNOFF_FLAGS as for make signoff.
+signoff-eco: $(ECO_KIT)/6_final.gds $(BUILD)/power_sources.toml
+	failed=0; \
+	signoff run signoff/slrx_eco.toml $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory check-banned || failed=1; \
+	$(MAKE) --no-print-directory check-changes || failed=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(ECO_KIT)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt \
+		SCAN_BUILD=build/scan_eco || failed=1; \
+	$(MAKE) --no-print-directory check-targets TARGET_DB=$(ECO_KIT)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory eco-kit-report || failed=1; \
+	$(MAKE) --no-print-directory clock-skew SKEW_DB=$(ECO_KIT)/6_final.odb SKEW_SPEF=$(ECO_KIT)/6_final.spef \
+		LAYER_RC=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES) || failed=1; \
+	test $$failed -eq 0
+
+# the ECO's hand-off views, by the frozen design's targets (flow/handoff.mk), with the raised rules
+handoff-eco: $(ECO_KIT)/6_final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_KIT)/handoff HANDOFF_DB=$(ECO_KIT)/6_final.odb \
+		HANDOFF_GDS=$(ECO_KIT)/6_final.gds LAYER_RC=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES)

@@ -63,9 +63,10 @@ $(BUILD)/power_sources.toml: $(BUILD)/2_pdn.odb scripts/power_sources.tcl
 power-sources: $(BUILD)/power_sources.toml
 	cp $< signoff/power_sources.toml
 
-# Every result from the sources, then the sign-off command and the own checks on the final database.
-# It takes hours and runs outside CI. Each part runs even after another has failed.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Every result from the sources, then the sign-off command and the own checks on the final database,
+# then the same for the kit update's ECO (signoff-eco in eco/eco.mk). It takes hours and runs outside
+# CI. Each part runs even after another has failed.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS = -j $(THREADS)
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds $(BUILD)/power_sources.toml
@@ -77,4 +78,5 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/power_sources.toml
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory report || failed=1; \
 	$(MAKE) --no-print-directory clock-skew || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed=1; \
 	test $$failed -eq 0
