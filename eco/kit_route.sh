@@ -10,7 +10,7 @@ set -u -o pipefail
 rounds=3
 pins=$BUILD/5_eco_access.pins
 nets=$BUILD/5_eco_access.nets
-rm -f "$pins" "$nets" "$BUILD"/5_eco_r*_repair.odb "$BUILD"/5_eco_r*.odb
+rm -f "$pins" "$nets" "$BUILD"/5_eco_r[0-9]*.odb
 mkdir -p "$BUILD/logs"
 count=0
 for round in $(seq 1 $rounds); do
