@@ -46,8 +46,8 @@ $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef &: $(ECO_KIT)/6_frozen.odb eco/kit_st
 		$(KIT_LAYER_RC) $(KIT_RCX_RULES)
 	$(call stage,eco/kit_start.tcl)
 
-$(ECO_KIT)/5_eco_repair.odb: export ECO_INPUT = $(ECO_KIT)/5_kit.odb
-$(ECO_KIT)/5_eco_repair.odb: export ECO_SPEF = $(ECO_KIT)/5_kit.spef
+$(ECO_KIT)/5_eco_repair.odb: private export ECO_INPUT = $(ECO_KIT)/5_kit.odb
+$(ECO_KIT)/5_eco_repair.odb: private export ECO_SPEF = $(ECO_KIT)/5_kit.spef
 $(ECO_KIT)/5_eco_repair.odb: $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef flow/eco.tcl constraints/func.sdc
 	$(call stage,flow/eco.tcl)
 
@@ -56,8 +56,26 @@ $(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl eco/kit_rou
 	mkdir -p $(ECO_KIT)/logs
 	( time bash eco/kit_route.sh ) 2>&1 | tee $(ECO_KIT)/logs/kit_route.log; test $${PIPESTATUS[0]} -eq 0
 
+# The routed ECO goes through the post-route ECO stage once more, as the frozen flow's routing does:
+# its SPEF at the raised rules comes from the routing session, and the few nets that the repairs
+# change are routed with the others held.
+$(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb $(ECO_KIT)/6_final.odb: private override BUILD := $(ECO_KIT)
+$(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private override LAYER_RC := $(KIT_LAYER_RC)
+$(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private override RCX_RULES := $(KIT_RCX_RULES)
+$(ECO_KIT)/5_post_repair.odb: private override DONT_USE := $(KIT_DONT_USE)
+$(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private export ECO_OUTPUT = $(ECO_KIT)/5_post.odb
+$(ECO_KIT)/5_post_repair.odb: private export ECO_INPUT = $(ECO_KIT)/5_eco.odb
+$(ECO_KIT)/5_post_repair.odb: private export ECO_SPEF = $(ECO_KIT)/5_eco.spef
+$(ECO_KIT)/5_post_repair.odb: $(ECO_KIT)/5_eco.odb flow/eco.tcl constraints/func.sdc
+	$(call stage,flow/eco.tcl)
+	mv $(ECO_KIT)/logs/eco.log $(ECO_KIT)/logs/eco_post.log
+$(ECO_KIT)/5_post.odb: $(ECO_KIT)/5_post_repair.odb flow/eco_route.tcl constraints/func.sdc
+	$(call stage,flow/eco_route.tcl)
+	mv $(ECO_KIT)/logs/eco_route.log $(ECO_KIT)/logs/eco_route_post.log
+
 # fill, final database, DEF, netlist and picture by the frozen flow's own final stage
-$(ECO_KIT)/6_final.odb: $(ECO_KIT)/5_eco.odb flow/final.tcl flow/picture.tcl
+$(ECO_KIT)/6_final.odb: private export FINAL_INPUT = $(ECO_KIT)/5_post.odb
+$(ECO_KIT)/6_final.odb: $(ECO_KIT)/5_post.odb flow/final.tcl flow/picture.tcl
 	$(call stage,flow/final.tcl)
 
 eco-kit-report: $(ECO_KIT)/reports/6_final_timing.log

@@ -1,7 +1,8 @@
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
-# the routed database after the post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl)
-read_db $build/5_eco.odb
+# the routed database after the post-route ECO stage (flow/eco.tcl, flow/eco_route.tcl); the kit
+# update's ECO gives its own as FINAL_INPUT
+read_db [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "$build/5_eco.odb"}]
 set block [ord::get_db_block]
 
 # The placer fills each gap with the threshold voltage of its neighbours, so every flavour is offered.
