@@ -51,8 +51,11 @@ $(ECO_KIT)/5_eco_repair.odb: private export ECO_SPEF = $(ECO_KIT)/5_kit.spef
 $(ECO_KIT)/5_eco_repair.odb: $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef flow/eco.tcl constraints/func.sdc
 	$(call stage,flow/eco.tcl)
 
-# routed by the post-route ECO stage, in rounds that mend a stop on a pin without access point
-$(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl eco/kit_route.sh eco/kit_access.tcl constraints/func.sdc
+# The whole die routed again from the guides by the post-route ECO stage (eco/kit_route.sh), with
+# the frozen routing's thread count, on which the result depends.
+$(ECO_KIT)/5_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl eco/kit_route.sh eco/kit_unroute.tcl eco/kit_access.tcl \
+		constraints/func.sdc
 	mkdir -p $(ECO_KIT)/logs
 	( time bash eco/kit_route.sh ) 2>&1 | tee $(ECO_KIT)/logs/kit_route.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -1,10 +1,12 @@
 #!/bin/bash
 # Routing of the kit update's ECO by the post-route ECO stage (flow/eco_route.tcl), in rounds.
-# The router can stop with DRT-1231 (a pin without access point) on a net that kept its wires
-# (trials kit-1 and kit-2: the SE and SI pins of two unchanged scan flops, in the second pass).
-# The nets on the pins named so far then lose their wires too, keep their guides, and routing
-# starts again from the repaired database (eco/kit_access.tcl). A round that stops for any other
-# reason, or names no new net, fails the stage.
+# With the unchanged half of the nets keeping their wires, the router stopped in its second pass
+# with DRT-1231 (a pin without access point) on pins of unchanged flops (trials kit-1, kit-2), and
+# on other pins in each round after those nets had lost their wires too (kit-4). So every signal
+# net first loses its wires and keeps its guides (eco/kit_unroute.tcl), and the whole die is routed
+# from the guides. Should DRT-1231 still stop a round, the nets on the pins named so far are listed
+# (eco/kit_access.tcl) and routing starts again; a round that stops for any other reason, or names
+# no new net, fails the stage.
 # Environment: BUILD (the ECO's folder), THREADS, and what flow/eco_route.tcl reads.
 set -u -o pipefail
 rounds=3
@@ -12,14 +14,14 @@ pins=$BUILD/5_eco_access.pins
 nets=$BUILD/5_eco_access.nets
 rm -f "$pins" "$nets" "$BUILD"/5_eco_r[0-9]*.odb
 mkdir -p "$BUILD/logs"
+# flow/eco_route.tcl reads <stem>_repair.odb beside its output <stem>.odb
+ECO_UNROUTE_IN=$BUILD/5_eco_repair.odb ECO_UNROUTE_OUT=$BUILD/5_eco_r1_repair.odb \
+    openroad -no_init -no_splash -exit -threads "$THREADS" eco/kit_unroute.tcl || exit 1
 count=0
 for round in $(seq 1 $rounds); do
-    if [ "$round" -eq 1 ]; then
-        output=$BUILD/5_eco.odb
-    else
-        # flow/eco_route.tcl reads <stem>_repair.odb beside its output
-        output=$BUILD/5_eco_r$round.odb
-        ECO_ACCESS_IN=$BUILD/5_eco_repair.odb ECO_ACCESS_OUT=${output%.odb}_repair.odb \
+    output=$BUILD/5_eco_r$round.odb
+    if [ "$round" -gt 1 ]; then
+        ECO_ACCESS_IN=$BUILD/5_eco_r1_repair.odb ECO_ACCESS_OUT=${output%.odb}_repair.odb \
             ECO_ACCESS_PINS=$pins ECO_ACCESS_NETS=$nets \
             openroad -no_init -no_splash -exit -threads "$THREADS" eco/kit_access.tcl || exit 1
         previous=$count
@@ -34,9 +36,8 @@ for round in $(seq 1 $rounds); do
     echo "kit route round $round: $output"
     ( time ECO_OUTPUT=$output openroad -no_init -no_splash -exit -threads "$THREADS" flow/eco_route.tcl ) 2>&1 | tee "$log"
     if [ "${PIPESTATUS[0]}" -eq 0 ]; then
-        if [ "$output" != "$BUILD/5_eco.odb" ]; then
-            mv "$output" "$BUILD/5_eco.odb"
-        fi
+        mv "${output%.odb}.spef" "$BUILD/5_eco.spef"
+        mv "$output" "$BUILD/5_eco.odb"
         echo "kit route: routed in round $round"
         exit 0
     fi
