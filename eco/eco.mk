@@ -70,11 +70,11 @@ $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private export ECO_OUTPUT = 
 $(ECO_KIT)/5_post_repair.odb: private export ECO_INPUT = $(ECO_KIT)/5_eco.odb
 $(ECO_KIT)/5_post_repair.odb: private export ECO_SPEF = $(ECO_KIT)/5_eco.spef
 $(ECO_KIT)/5_post_repair.odb: $(ECO_KIT)/5_eco.odb flow/eco.tcl constraints/func.sdc
-	$(call stage,flow/eco.tcl)
-	mv $(ECO_KIT)/logs/eco.log $(ECO_KIT)/logs/eco_post.log
+	mkdir -p $(ECO_KIT)/logs
+	( time $(OPENROAD) flow/eco.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_post.log; test $${PIPESTATUS[0]} -eq 0
 $(ECO_KIT)/5_post.odb: $(ECO_KIT)/5_post_repair.odb flow/eco_route.tcl constraints/func.sdc
-	$(call stage,flow/eco_route.tcl)
-	mv $(ECO_KIT)/logs/eco_route.log $(ECO_KIT)/logs/eco_route_post.log
+	mkdir -p $(ECO_KIT)/logs
+	( time $(OPENROAD) flow/eco_route.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_route_post.log; test $${PIPESTATUS[0]} -eq 0
 
 # fill, final database, DEF, netlist and picture by the frozen flow's own final stage
 $(ECO_KIT)/6_final.odb: private export FINAL_INPUT = $(ECO_KIT)/5_post.odb
