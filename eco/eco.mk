@@ -53,7 +53,7 @@ $(ECO_KIT)/5_eco_repair.odb: $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef flow/eco
 
 # The whole die routed again from the guides by the post-route ECO stage (eco/kit_route.sh), with
 # the frozen routing's thread count, on which the result depends.
-$(ECO_KIT)/5_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(ECO_KIT)/5_eco.odb: private override THREADS = $(ROUTE_THREADS)
 $(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl eco/kit_route.sh eco/kit_unroute.tcl eco/kit_access.tcl \
 		constraints/func.sdc
 	mkdir -p $(ECO_KIT)/logs
