@@ -25,7 +25,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl flow
 
 # Detailed routing is most of the run, so it gets more threads. Its result depends on the count.
 ROUTE_THREADS = 12
-$(BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
+$(BUILD)/5_route.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/picture.tcl
 	$(call stage,flow/route.tcl)
 
