@@ -71,6 +71,34 @@ raised layer RC and extraction rules and the kit's banned cells added to the don
 database but was stopped by a memory guard at 17:44, in its first routing pass, when it and
 the frozen design's sign-off together left under 4 GB free; it gave no result.
 
-No kit-update ECO database has been routed, so the kit-update sign-off
-(``signoff/slrx_eco.toml``), the banned count and the changed-instance share of an ECO netlist
-have not run.
+Kit update, trial kit-4
+=======================
+
+``make build/slrx/eco/6_final.gds`` at commit 8923b1d on the frozen final database (route-6
+with its post-route ECO), 8 threads, the guides of unchanged nets kept (d0a6645), and routing in
+rounds (``eco/kit_route.sh``): a round that stops on DRT-1231 takes the wires off the nets on
+the named pins, which keep their guides, and routing starts again from the repaired database.
+
+- ``eco/kit_start.tcl``: 18,936 banned instances replaced, 981 re-expressed, 25,099 extra
+  sites (365.9 um2); 16,534 instances new, replaced or moved; 31,465 nets to route again.
+- ``flow/eco.tcl``: start, extracted where unchanged and estimated elsewhere: setup WNS
+  -101.6 ps (TNS -1,302.0 ps) at SS, hold -3.2 ps at FF, 150 slew and capacitance misses.
+  One round: +7.9 ps setup at SS, +7.5 ps hold at FF, no slew or capacitance miss (estimated);
+  26 cells added, 11 resized, 22 swapped in place; 5 min 55 s.
+- Round 1 (52.7% of nets, none held): 24,262 markers after the first pass, 3,114 after the
+  second; the third stopped with DRT-1231 on ``u_control.key[124]$_SDFFE_PN0P_/SE`` and
+  ``u_egress.u_desc_buffer.spare_data[80]$_DFFE_PP_/SI`` after 71 min 27 s, the same pins
+  as in kit-2. Both flops are unchanged LVT scan flops (SDFHx1_ASAP7_75t_L), and their nets
+  had kept their wires and, this time, their guides. Keeping the guides is not the cure.
+- Round 2, with those two nets' wires taken off: 24,266 and 3,108 markers, then DRT-1231 on
+  two other pins of unchanged flops (``u_ingress_fifo.entry[3].word[21]$_DFF_P_/D``,
+  ``u_egress.u_beat_buffer.out_data[26]$_DFFE_PP_/SE``) after 79 min 1 s. Each round moves
+  the stop to new pins, so round 3 was stopped at its start.
+
+Kit update, trial kit-5
+=======================
+
+Commit 301430a: before routing, every signal net loses its wires and keeps its guides
+(``eco/kit_unroute.tcl``: 28,270 nets that had kept their wires), and the whole die is routed
+from the guides at the frozen routing's 12 threads, as the frozen flow's routing stage does.
+The rounds stay as a fallback. The result is in the section below.
