@@ -101,4 +101,36 @@ Kit update, trial kit-5
 Commit 301430a: before routing, every signal net loses its wires and keeps its guides
 (``eco/kit_unroute.tcl``: 28,270 nets that had kept their wires), and the whole die is routed
 from the guides at the frozen routing's 12 threads, as the frozen flow's routing stage does.
-The rounds stay as a fallback. The result is in the section below.
+The rounds stay as a fallback. Run in the worktree of route-6's build at commit 301430a
+(``make build/slrx/eco/6_final.gds``, the first repair's database of kit-4 reused, since
+``eco/kit_start.tcl`` and ``flow/eco.tcl`` were unchanged):
+
+- Detailed route of all 59,777 nets: 23,907 markers after the first pass, 2,427 after the
+  second, 8 after the sixth, 0 after the seventh; 4,437 s at 12 threads. No DRT-1231.
+- Timing of the routed ECO in the routing session, extracted with the raised rules: setup WNS
+  -77.9 ps (TNS -491.3 ps) at SS, hold +25.8 ps at SS and +8.0 ps at FF. The repair had
+  estimated +7.9 ps before routing. The worst endpoints are the enable of a cloned clock gate
+  (``_84685__clone2/ENA``, ICGx1, -77.9 ps) and the write data of two SRAM banks
+  (``u_bank3.u_macro/wd_in[52]``, -30.0 ps). Signal slew is over 320 ps on a few nets at SS,
+  worst 406.4 ps at ``_50229_/Y`` (AOI211xp5_ASAP7_75t_R, the size that replaced an xp33
+  drive, driving 3 loads).
+- Own targets on that routed database (before fill): ``scripts/count_banned.tcl``: PASS, 0
+  banned of 58,553 instances. ``scripts/count_changes.tcl`` against the frozen final database:
+  PASS, 58 of 57,546 frozen instances changed (0.10%: 32 resized, 26 added, none moved or
+  removed), 18,936 replacements left out, macros and special wiring as frozen.
+- The second post-route pass (``flow/eco.tcl`` on the routed ECO, ``5_post_repair.odb``)
+  stopped in its first ``repair_timing`` with GRT-0703 ("No segment was found in the routing
+  that connects to the pin position"), so the misses above were not repaired and there is no
+  final database, GDS or sign-off of the ECO. The frozen flow's post-route pass runs on a
+  database routed by ``flow/route.tcl``, whose global route is of the same session's guides;
+  here the guides come from the frozen global route and the kit's incremental one, which the
+  detailed router has changed. Not yet investigated further.
+
+Release bars on the frozen design
+=================================
+
+``signoff run signoff/slrx.toml --release -j 2`` on route-6's final database with its ECO, in
+the same worktree (started at commit 8923b1d; later commits touch ``eco/``, make files and
+records only): ``SIGNOFF PASS slrx: 30 passed; not applicable: frozen, antenna, levels,
+faults``, record within its bounds, 4,296 s at 2 jobs beside the kit routing. This is not the
+release run that the rebuild from a clean checkout is to give.
