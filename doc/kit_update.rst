@@ -36,11 +36,13 @@ banned instances are these (``runs/kit_margin.rst`` has the count by function):
      - before the update
      - after the ECO
    * - one-third drives, LVT, RVT and SLVT together
-     - 17,587 of 55,611 cells
-     - not run
+     - 17,587 of 55,611 cells (route-3); 18,936 of 57,538 in route-6's final database:
+       230 LVT, 17,125 RVT, 1,581 SLVT
+     - 0 of 58,553 instances on trial kit-5's routed database, before its repair pass and
+       fill (``scripts/count_banned.tcl``)
    * - SLVT scan flops
      - 0
-     - not run
+     - 0 (same run)
 
 Twelve functions take the next drive of the same function. The other eighteen (A2O1A1I,
 AOI32, AOI33, AOI222, AOI311, AOI321, AOI331, AOI332, AOI333, their OAI twins, OAI222 and
@@ -68,11 +70,11 @@ is empty.
    * - setup WNS / TNS at SS
      - -32.1 / -263.0 ps
      - -88.3 / -6,385.6 ps, 240 endpoints
-     - not run
+     - kit-5 routed, before its repair pass: -77.9 / -491.3 ps
    * - hold WNS at SS / FF
      - +18.9 / +1.6 ps
      - +18.3 / -2.1 ps
-     - not run
+     - kit-5 as above: +25.8 / +8.0 ps
    * - shift-mode hold at SS / FF
      - +32.3 / +8.6 ps
      - +33.2 / +5.7 ps
@@ -80,7 +82,7 @@ is empty.
    * - signal slew misses at SS / TT / FF
      - 7 / 0 / 0 pins
      - 209 / 110 / 170 pins
-     - not run
+     - kit-5 as above, SS only: worst 406.4 ps
    * - clock-pin slew at TT
      - 140.3 ps
      - 153.1 ps
@@ -88,7 +90,8 @@ is empty.
    * - changed instances against the frozen database
      -
      -
-     - not run, limit under 10%
+     - 0.10% (58 of 57,546: 32 resized, 26 added), limit under 10%; macros and special wiring
+       as frozen (kit-5's routed database, ``scripts/count_changes.tcl``)
 
 The capacitance raise alone costs 55.6 ps of setup at SS and shows no hold miss; the
 replacements' input capacitance and their speed at FF add the rest, which is why the study
@@ -109,3 +112,10 @@ extra sites (365.9 um2); with the raised rules and the new nets estimated from p
 setup at SS started at -101.5 ps (TNS -1,262.4 ps) and hold at FF at -3.1 ps, and two repair
 rounds estimated +8.0 ps and +7.6 ps. Its detailed route stopped on DRT-1231 in the third pass,
 so these are estimates before routing, not results of the ECO.
+
+Trial kit-5 (``runs/eco.rst``, commit 301430a) routed the ECO: every signal net was routed
+again from its guides, to 0 markers, after trials with the unchanged nets' wires kept had
+stopped on DRT-1231. Its figures in the tables come from the routing session's extraction with
+the raised rules and from the project's scripts on that routed database. The second post-route
+pass, which is to repair the setup and slew misses, stopped with GRT-0703, so the ECO has no
+final database and no sign-off yet; the figures in the last column are not sign-off figures.

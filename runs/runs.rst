@@ -169,5 +169,6 @@ The records of the runs that decided something are ``synthesis.rst``,
 ``kit_margin.rst`` for the kit update's margin study. ``slrx_place.png`` is the layout of run
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
 route-2 to route-4, and ``slrx_route6.png`` the final layout of route-6 after its ECO. The
-post-route ECO stage's trials and the kit-update trial kit-2 are in ``eco.rst``;
+post-route ECO stage's trials, the kit-update trials kit-2, kit-4 and kit-5 and the release-bar
+run on route-6 are in ``eco.rst``;
 ``signoff.csv`` holds the figures of route-6's sign-off.
