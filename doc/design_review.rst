@@ -195,9 +195,9 @@ are marked so.
      - Each such instance is re-expressed with allowed cells (a non-inverting AO or OA
        cell with an inverter, or a NAND or NOR form), and the ECO layout is proved
        equivalent by the sign-off's equivalence check.
-     - ECO sign-off (equiv) and the banned count of ``scripts/count_banned.tcl`` on the
-       ECO netlist: not run yet. The banned count's bad case runs in
-       ``make check-targets-bad``.
+     - banned count of ``scripts/count_banned.tcl`` on trial kit-5's routed database: 0 of
+       58,553 (``runs/eco.rst``); its bad case runs in ``make check-targets-bad``. ECO
+       sign-off (equiv): not run yet, as the ECO has no final database.
    * - R15
      - Timing the frozen database at the raised wire capacitance alone misses the cost of
        the replacements: they load their drivers with 2 to 2.5 times the input
@@ -215,7 +215,8 @@ are marked so.
      - The ECO removes fill first and fills again after routing. Fill and taps are left
        out of the changed count and of its denominator, both taken against the frozen
        final netlist.
-     - changed-share script and its bad case, on the ECO database: not run yet
+     - ``scripts/count_changes.tcl`` on trial kit-5's routed database before fill: 0.10%, fill
+       and taps left out; its bad case, ``make check-changes-bad``, runs in CI
    * - R17
      - The clock-pin slew at TT rises with the wire capacitance, and a frozen clock tree
        cannot be mended: a leaf at 56 ps goes over 60 ps at the raised capacitance.
