@@ -124,7 +124,10 @@ The rounds stay as a fallback. Run in the worktree of route-6's build at commit 
   final database, GDS or sign-off of the ECO. The frozen flow's post-route pass runs on a
   database routed by ``flow/route.tcl``, whose global route is of the same session's guides;
   here the guides come from the frozen global route and the kit's incremental one, which the
-  detailed router has changed. Not yet investigated further.
+  detailed router has changed. A scratch trial gave the routed ECO a fresh ``global_route`` (no
+overflow) before the pass and stopped at the same place with the same error, so stale guides
+are not the cause; the pass counted 47 slew and capacitance misses at its start. The cause is
+open.
 
 Release bars on the frozen design
 =================================

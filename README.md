@@ -134,7 +134,7 @@ files by `make place`.
   extracted timing at the raised rules misses: setup -77.9 ps at SS (TNS -491.3 ps, worst a
   cloned clock gate's enable and SRAM write data), signal slew up to 406.4 ps at SS; hold passes
   (+8.0 ps at FF). The second post-route pass that is to repair them stopped with GRT-0703 in
-  `repair_timing`, so the ECO has no final database, GDS, sign-off (`signoff/slrx_eco.toml`),
+  `repair_timing` (also after a fresh global route, in a scratch trial; cause open), so the ECO has no final database, GDS, sign-off (`signoff/slrx_eco.toml`),
   hand-off views (`make handoff-eco`) or after-update figures in `doc/kit_update.rst`.
 - **Release 1.0** is not made. `signoff run signoff/slrx.toml --release` on route-6's frozen
   database gave SIGNOFF PASS (`runs/eco.rst`), but not after a rebuild from a clean checkout,
