@@ -100,7 +100,7 @@ apt when it is missing.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan, scan, reset, clock-skew, formal and claims checks, each with its failing case |
+| `bash .ci/run` | the test command that CI calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan, scan, reset, clock-skew, formal and claims checks, each with its failing case, and the failing case of the ECO's changed-share check |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/slrx/` |
 | `make ci-flow` | fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, the scan outputs' clocks among them |
