@@ -61,7 +61,7 @@ $(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl eco/kit_rou
 
 # The routed ECO goes through the post-route ECO stage once more, as the frozen flow's routing does:
 # its SPEF at the raised rules comes from the routing session, and the few nets that the repairs
-# change are routed with the others held.
+# change are routed with the others held. Its repairs remove no buffer (eco/kit_post.tcl).
 $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb $(ECO_KIT)/6_final.odb: private override BUILD := $(ECO_KIT)
 $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private override LAYER_RC := $(KIT_LAYER_RC)
 $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private override RCX_RULES := $(KIT_RCX_RULES)
@@ -69,9 +69,9 @@ $(ECO_KIT)/5_post_repair.odb: private override DONT_USE := $(KIT_DONT_USE)
 $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private export ECO_OUTPUT = $(ECO_KIT)/5_post.odb
 $(ECO_KIT)/5_post_repair.odb: private export ECO_INPUT = $(ECO_KIT)/5_eco.odb
 $(ECO_KIT)/5_post_repair.odb: private export ECO_SPEF = $(ECO_KIT)/5_eco.spef
-$(ECO_KIT)/5_post_repair.odb: $(ECO_KIT)/5_eco.odb flow/eco.tcl constraints/func.sdc
+$(ECO_KIT)/5_post_repair.odb: $(ECO_KIT)/5_eco.odb eco/kit_post.tcl flow/eco.tcl constraints/func.sdc
 	mkdir -p $(ECO_KIT)/logs
-	( time $(OPENROAD) flow/eco.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_post.log; test $${PIPESTATUS[0]} -eq 0
+	( time $(OPENROAD) eco/kit_post.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_post.log; test $${PIPESTATUS[0]} -eq 0
 $(ECO_KIT)/5_post.odb: $(ECO_KIT)/5_post_repair.odb flow/eco_route.tcl constraints/func.sdc
 	mkdir -p $(ECO_KIT)/logs
 	( time $(OPENROAD) flow/eco_route.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_route_post.log; test $${PIPESTATUS[0]} -eq 0
