@@ -3,16 +3,16 @@ slrx,bench_keystream_cycles_per_block,21
 slrx,bench_lookup_interval_cycles,4
 slrx,bench_lookup_latency_cycles,3
 slrx,bench_payload_cycles_per_beat,1
-slrx,cell_area_um2,8247.6
+slrx,cell_area_um2,8248.53
 slrx,core_area_um2,29628.4
 slrx,die_area_um2,31175.5
 slrx,excepted_endpoints,848
 slrx,exceptions,22
-slrx,hold_slack_ns,0.006737
+slrx,hold_slack_ns,0.008268
 slrx,max_delays_ns,1.16257
 slrx,period_ns,1.16257
-slrx,power_mw,44.9686
-slrx,setup_slack_ns,0.004459
+slrx,power_mw,44.9716
+slrx,setup_slack_ns,0.02544
 slrx,synth_cells,50397
 slrx,timed_endpoints,50664
-slrx,wire_length_um,413112
+slrx,wire_length_um,412606
