@@ -136,6 +136,16 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; drc passed
      - 8,248 um2 of cells, 31,175.5 um2 die
 
+   * - rebuild-1
+     - 8533607
+     - ``make signoff`` from a clean checkout, every stage rebuilt: SIGNOFF PASS
+     - +25.4
+     - 0
+     - +29.4 slow, +8.3 fast
+     - 0
+     - 0 router markers; drc passed
+     - 8,249 um2 of cells, 31,175.5 um2 die
+
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
 
@@ -154,6 +164,9 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - route-6 with ECO
      - 272.7 / 313.4 / 363.7
      - 91.0
+   * - rebuild-1
+     - 270.4 / 315.0 / 368.1
+     - 97.8
 
 Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
 parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
@@ -166,9 +179,11 @@ inverted where the count is odd) in 146 s.
 
 The records of the runs that decided something are ``synthesis.rst``,
 ``placement.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``, ``route4.rst`` and ``route6.rst``, and
-``kit_margin.rst`` for the kit update's margin study. ``slrx_place.png`` is the layout of run
+``kit_margin.rst`` for the kit update's margin study, and ``rebuild1.rst`` for the frozen design
+rebuilt from a clean checkout by ``make signoff``. ``slrx_place.png`` is the layout of run
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
-route-2 to route-4, and ``slrx_route6.png`` the final layout of route-6 after its ECO. The
+route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its ECO, and
+``slrx_rebuild1.png`` that of rebuild-1. The
 post-route ECO stage's trials, the kit-update trials kit-2, kit-4 and kit-5 and the release-bar
 run on route-6 are in ``eco.rst``;
-``signoff.csv`` holds the figures of route-6's sign-off.
+``signoff.csv`` holds the figures of rebuild-1's sign-off.
