@@ -72,13 +72,32 @@ $(ECO_KIT)/5_post_repair.odb: private export ECO_SPEF = $(ECO_KIT)/5_eco.spef
 $(ECO_KIT)/5_post_repair.odb: $(ECO_KIT)/5_eco.odb eco/kit_post.tcl flow/eco.tcl constraints/func.sdc
 	mkdir -p $(ECO_KIT)/logs
 	( time $(OPENROAD) eco/kit_post.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_post.log; test $${PIPESTATUS[0]} -eq 0
-$(ECO_KIT)/5_post.odb: $(ECO_KIT)/5_post_repair.odb flow/eco_route.tcl constraints/func.sdc
+$(ECO_KIT)/5_post.odb: $(ECO_KIT)/5_post_repair.odb flow/eco_route.tcl eco/kit_post_route.sh eco/kit_release.tcl \
+		constraints/func.sdc
 	mkdir -p $(ECO_KIT)/logs
-	( time $(OPENROAD) flow/eco_route.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_route_post.log; test $${PIPESTATUS[0]} -eq 0
+	bash eco/kit_post_route.sh
+
+# A third pass on the second's routed database, aiming above the second's gap between its
+# estimate and its extraction (trial kit-6: +6.0 ps estimated, -22.0 ps extracted at SS).
+$(ECO_KIT)/5_post2_repair.odb $(ECO_KIT)/5_post2.odb: private override BUILD := $(ECO_KIT)
+$(ECO_KIT)/5_post2_repair.odb $(ECO_KIT)/5_post2.odb: private override LAYER_RC := $(KIT_LAYER_RC)
+$(ECO_KIT)/5_post2_repair.odb $(ECO_KIT)/5_post2.odb: private override RCX_RULES := $(KIT_RCX_RULES)
+$(ECO_KIT)/5_post2_repair.odb: private override DONT_USE := $(KIT_DONT_USE)
+$(ECO_KIT)/5_post2_repair.odb $(ECO_KIT)/5_post2.odb: private export ECO_OUTPUT = $(ECO_KIT)/5_post2.odb
+$(ECO_KIT)/5_post2_repair.odb: private export ECO_INPUT = $(ECO_KIT)/5_post.odb
+$(ECO_KIT)/5_post2_repair.odb: private export ECO_SPEF = $(ECO_KIT)/5_post.spef
+$(ECO_KIT)/5_post2_repair.odb: private export KIT_SETUP_MARGIN = 25
+$(ECO_KIT)/5_post2_repair.odb: $(ECO_KIT)/5_post.odb eco/kit_post.tcl flow/eco.tcl constraints/func.sdc
+	mkdir -p $(ECO_KIT)/logs
+	( time $(OPENROAD) eco/kit_post.tcl ) 2>&1 | tee $(ECO_KIT)/logs/eco_post2.log; test $${PIPESTATUS[0]} -eq 0
+$(ECO_KIT)/5_post2.odb: $(ECO_KIT)/5_post2_repair.odb flow/eco_route.tcl eco/kit_post_route.sh eco/kit_release.tcl \
+		constraints/func.sdc
+	mkdir -p $(ECO_KIT)/logs
+	bash eco/kit_post_route.sh
 
 # fill, final database, DEF, netlist and picture by the frozen flow's own final stage
-$(ECO_KIT)/6_final.odb: private export FINAL_INPUT = $(ECO_KIT)/5_post.odb
-$(ECO_KIT)/6_final.odb: $(ECO_KIT)/5_post.odb flow/final.tcl flow/picture.tcl
+$(ECO_KIT)/6_final.odb: private export FINAL_INPUT = $(ECO_KIT)/5_post2.odb
+$(ECO_KIT)/6_final.odb: $(ECO_KIT)/5_post2.odb flow/final.tcl flow/picture.tcl
 	$(call stage,flow/final.tcl)
 
 eco-kit-report: $(ECO_KIT)/reports/6_final_timing.log

@@ -137,3 +137,46 @@ the same worktree (started at commit 8923b1d; later commits touch ``eco/``, make
 records only): ``SIGNOFF PASS slrx: 30 passed; not applicable: frozen, antenna, levels,
 faults``, record within its bounds, 4,296 s at 2 jobs beside the kit routing. This is not the
 release run that the rebuild from a clean checkout is to give.
+
+Kit update, trial kit-6
+=======================
+
+Run in the clean-checkout rebuild (``rebuild1.rst``): ``make signoff`` went on from the frozen
+sign-off into ``make signoff-eco`` at commit 8533607, on rebuild-1's final database, at 8
+threads and 12 for the whole-die route. Figures at SS and FF with the raised rules.
+
+- ``eco/kit_start.tcl``: 18,935 banned instances replaced, 981 re-expressed with two cells,
+  25,097 extra sites (365.9 um2); 16,540 instances new, replaced or moved; 31,465 nets to route.
+- First post-route pass before routing (``flow/eco.tcl`` on ``5_kit.odb``): setup -78.0 ps
+  (TNS -992.8 ps) at the start with new nets estimated from placement, 155 slew and capacitance
+  misses; after its rounds +5.8 ps estimated, 3 misses after one net split; 26 cells added, 7
+  resized, 22 swaps in place.
+- Whole-die route from the guides (``eco/kit_route.sh``, 59,775 nets, 12 threads): 22,784
+  markers after the first pass, 0 after the last; 4,532 s; no DRT-1231. Extracted in the
+  routing session: setup -82.7 ps (TNS -527.3 ps), hold +25.5 ps at SS and +6.6 ps at FF.
+- Second post-route pass (``eco/kit_post.tcl``: ``flow/eco.tcl`` with ``repair_timing`` kept
+  from removing buffers, new at 8533607): no GRT-0703. 64 slew and capacitance misses at its
+  start, three rounds to +6.0 ps estimated, one net split, 0 misses; 89 cells added, 31 resized,
+  12 swaps in place; 254 nets to route, 293 s of repair and 208 s of pin access.
+- Its held-net route (``flow/eco_route.tcl``, 59,610 nets held): 4 markers after try 1 (915 s);
+  2 nets were still in them after try 2 (200 s) and try 3 (176 s): a short on M2 between the
+  D and SI nets of ``u_control.write_data[3]``, a scan flop that the pass had resized
+  (SDFHx1_L to SDFHx2_R) and moved four rows, so the stage failed. ``eco/kit_release.tcl`` then
+  released the 157 nets with a pin within 1.5 um of the marker or a guide there on M1 to M4,
+  and try 3 ran again from its own starting database (``eco/kit_post_route.sh``, which make
+  now runs; in this trial its fallback half was run by hand with the same commands, after the
+  make run had stopped): 0 markers, 256 s.
+- Extracted after that route: setup -22.0 ps (TNS -123.5 ps) at SS, hold +25.3 ps at SS and
+  +6.5 ps at FF. Worst endpoints: ``u_egress.u_cipher.state[19]/D`` (-22.0 ps), the write
+  data of SRAM banks 3 and 0 (``wd_in[52]``, -16.5 ps and -13.3 ps). The pass had estimated
+  +6.0 ps, so its estimate of the rerouted nets was 28 ps too kind.
+- ``scripts/count_changes.tcl`` on that routed database: PASS, 183 of 57,544 frozen instances
+  changed (0.32%: 68 resized, 115 added, none moved or removed), 18,935 replacements left out,
+  macros and special wiring as frozen.
+- Third post-route pass (``5_post2_repair.odb``, ``eco/kit_post.tcl`` with
+  ``KIT_SETUP_MARGIN`` = 25 ps, added to ``eco/eco.mk`` after the second pass's 28 ps gap):
+  start -22.0 ps (TNS -123.5 ps), 0 slew and capacitance misses; one round to +11.3 ps
+  estimated; 9 cells added, 26 resized, 27 swaps in place; 108 nets routed with the rest held,
+  1 marker after try 1 (442 s), 0 after try 2 (2 nets released, 24 s). Extracted: setup
+  +5.0 ps at SS, hold +25.4 ps at SS and +6.5 ps at FF. Its routed database
+  (``5_post2.odb``) goes on to fill, the final database and GDS.
