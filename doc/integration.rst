@@ -174,12 +174,56 @@ capacitance).
 What the kit update changed at the ports
 ========================================
 
-.. note::
+From ``ports.txt`` of the frozen design's hand-off views (``make handoff`` on rebuild-1's final
+database) and of the ECO's (``make handoff-eco`` on trial kit-6's final database, raised
+extraction rules), both built at commit 5be3ab5 from the models at an output load of 5 fF. Times
+in ps, pin capacitance in fF; setup and hold are the models' constraints at the port, clock to
+output is the range over the group. Both files list every group at SS, TT and FF; the groups
+that moved most are below. The ECO's sign-off did not pass (LVS shorts, see the README), so
+these views are not yet signed-off views.
 
-   Open. This section is filled from the ECO's hand-off views once they exist: ``ports.txt``
-   of the frozen and the ECO views side by side for each port group at SS and FF (insertion
-   delay, setup, hold and clock-to-output), with the run and commit that built each. No
-   figure is given here before that run.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen (rebuild-1)
+     - ECO (kit-6)
+   * - clk_core insertion delay, SS / FF
+     - 233.3-369.0 / 143.9-226.6
+     - 238.8-379.1 / 147.2-234.2
+   * - clk_dec insertion delay, SS
+     - 152.2-194.9
+     - 153.5-195.4
+   * - clk_reg insertion delay, SS
+     - 112.2-136.1
+     - 112.5-137.2
+   * - ``eg_desc_tdata`` clock to output, SS / FF
+     - 409.2-649.0 / 240.9-352.7
+     - 416.6-661.2 / 245.8-359.9
+   * - ``eg_tdata`` clock to output, SS
+     - 481.9-512.3
+     - 488.5-523.3
+   * - ``eg_tready`` setup / hold, SS
+     - 233.4 / 149.9
+     - 264.5 / 149.4
+   * - ``eg_desc_tready`` setup / hold, SS
+     - 245.9 / 188.7
+     - 269.5 / 200.3
+   * - ``in_tvalid`` setup / hold, SS
+     - 494.5 / 5.2
+     - 465.2 / 7.1
+   * - ``in_tdata`` setup / hold, SS; pin capacitance
+     - 63.7 / 93.5; 7.50
+     - 63.7 / 94.8; 8.30
+   * - ``scan_out`` (clk_core) clock to output, SS; pin capacitance
+     - 399.8-450.2; 29.61
+     - 407.7-462.3; 31.97
+
+The raised wire capacitance lengthens the clock tree (up to 10 ps more clk_core insertion at
+SS) and the output paths (up to 12 ps more clock to output), and raises every input's pin
+capacitance by 2 to 18%, since the port nets' wires count into it. The egress ready inputs need
+up to 31 ps more setup. Hold at the ports moved by under 12 ps. No port, clock or pin position
+changed: the ECO's sign-off keeps pins, pin order and outline as frozen.
 
 Resets
 ======

@@ -180,3 +180,20 @@ threads and 12 for the whole-die route. Figures at SS and FF with the raised rul
   1 marker after try 1 (442 s), 0 after try 2 (2 nets released, 24 s). Extracted: setup
   +5.0 ps at SS, hold +25.4 ps at SS and +6.5 ps at FF. Its routed database
   (``5_post2.odb``) goes on to fill, the final database and GDS.
+- First ECO sign-off of kit-6 (``make signoff-eco SIGNOFF_FLAGS="--record -j 6"`` at 5be3ab5 on
+  the final database from ``5_post2.odb``): lvs failed with 4 shorts (``_20082_`` to
+  ``_20111_``, ``_21634_`` to ``_21676_``, ``_09808_`` to ``_22238_``, ``_19202_`` to
+  ``_20328_`` to ``_20329_``), while lock, design, bench, size, structure, frozen (4 of 4),
+  equiv, placement, grid, coverage, crossings, parasitics, electrical, slack (42 of 42),
+  corners (14 of 14) and power passed. In each short one net had been routed by a held-net
+  pass (the second or the third) and the other was held, and the router had reported 0
+  markers; for one, a VIA23 of ``_20328_`` sits on an M2 wire of the held ``_19202_`` at
+  (215.901, 48.789) um. Why the held copy did not stop the router there was not found. The run
+  was stopped after 803 s, once the fix below was routed, so the later checks did not run.
+- Fix stage (``eco/kit_shorts.tcl``, nets in ``eco/kit_shorts.txt``, ``5_fix.odb``): both nets
+  of each short lose their wires and are routed again with every other net held: 9 nets, 0
+  markers, 51 s. Extracted: setup +6.3 ps at SS, hold +25.4 ps at SS and +6.5 ps at FF.
+- ``make handoff-eco`` on the final database from ``5_post2.odb`` (before the fix stage): read-back
+  check passes, 11 views; its ``ports.txt`` is compared with the frozen design's in
+  ``doc/integration.rst``. The fix stage changes the wires of 9 nets only; the views were not
+  built again.

@@ -67,3 +67,20 @@ Own scripts of ``make signoff`` on the final database, all passing:
   315.0 / 368.1 ps (min / mean / max) and skew 97.8 ps at SS; 76.9 ps at TT, 65.9 ps at FF
 
 ``slrx_rebuild1.png`` is the final layout: cells by kind, macros, pins; wires left out.
+
+Release bars
+============
+
+``signoff run signoff/slrx.toml --release -j 2`` on rebuild-1's final database, started after
+the recorded run, beside the kit-update ECO's stages: **SIGNOFF PASS slrx: 30 passed**; not
+applicable: frozen, antenna, levels, faults; record 19 of 19 within its bounds; 4,327 s to the
+last check (mutants). A first attempt, started beside the ECO's whole-die routing, was
+stopped by a memory guard (under 4 GB free) after 1,790 s and gave no verdict.
+
+Hand-off views
+==============
+
+``make handoff`` on rebuild-1's final database (at commit 5be3ab5): GDS, LEF, netlist, SPEF
+and Liberty at SS, TT and FF, SDC of both modes; the read-back check passes (``PASS handoff: 11
+views``). The views are build results and are not committed; ``ports.txt`` is compared with the
+ECO's in ``doc/integration.rst``.
