@@ -175,12 +175,12 @@ What the kit update changed at the ports
 ========================================
 
 From ``ports.txt`` of the frozen design's hand-off views (``make handoff`` on rebuild-1's final
-database) and of the ECO's (``make handoff-eco`` on trial kit-6's final database, raised
-extraction rules), both built at commit 5be3ab5 from the models at an output load of 5 fF. Times
+database, at commit 5be3ab5) and of the ECO's (``make handoff-eco`` on trial kit-6's final
+database, raised extraction rules, at 64ff3f7), from the models at an output load of 5 fF. Times
 in ps, pin capacitance in fF; setup and hold are the models' constraints at the port, clock to
 output is the range over the group. Both files list every group at SS, TT and FF; the groups
-that moved most are below. The ECO's sign-off did not pass (LVS shorts, see the README), so
-these views are not yet signed-off views.
+that moved most are below. The ECO's sign-off did not pass (3 routing markers, see the README),
+so these views are not yet signed-off views.
 
 .. list-table::
    :header-rows: 1

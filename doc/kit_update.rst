@@ -26,96 +26,115 @@ Banned instances
 ================
 
 The frozen design keeps the one-third drives, since the die is priced by area, and holds no
-SLVT scan flop, which the flow's don't-use list already bars. In route-3's final database the
-banned instances are these (``runs/kit_margin.rst`` has the count by function):
+SLVT scan flop, which the flow's don't-use list already bars. ``scripts/count_banned.tcl``
+counts them in a netlist (``make check-banned`` on the ECO's final netlist; the same script on
+rebuild-1's final netlist for the frozen design); ``runs/kit_margin.rst`` has the count by
+function for route-3.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - before the update
-     - after the ECO
-   * - one-third drives, LVT, RVT and SLVT together
-     - 17,587 of 55,611 cells (route-3); 18,936 of 57,538 in route-6's final database:
-       230 LVT, 17,125 RVT, 1,581 SLVT
-     - 0 of 58,553 instances on trial kit-5's routed database, before its repair pass and
-       fill (``scripts/count_banned.tcl``)
+     - before the update (rebuild-1's final netlist)
+     - after the ECO (kit-6's final netlist)
+   * - one-third drives, RVT
+     - 17,118
+     - 0
+   * - one-third drives, LVT
+     - 232
+     - 0
+   * - one-third drives, SLVT
+     - 1,585
+     - 0
    * - SLVT scan flops
      - 0
-     - 0 (same run)
+     - 0
+   * - all banned, of the instances in the netlist
+     - 18,935 of 57,536
+     - 0 of 58,641
 
 Twelve functions take the next drive of the same function. The other eighteen (A2O1A1I,
 AOI32, AOI33, AOI222, AOI311, AOI321, AOI331, AOI332, AOI333, their OAI twins, OAI222 and
-OAI322) have no other drive and are re-expressed with two allowed cells, 1,051 instances in
-route-3's database. ``eco/replace_banned.tcl`` makes both kinds of replacement, and the ECO's
-sign-off proves the result against the frozen synthesized netlist by equivalence. The
-replacements need 26,841 more sites (391.3 um2); 9,389 of them fit their old site.
+OAI322) have no other drive and are re-expressed with two allowed cells: 981 instances in
+rebuild-1's database. ``eco/replace_banned.tcl`` makes both kinds of replacement, and the ECO's
+sign-off proves the result against the frozen synthesized netlist by equivalence. In kit-6 the
+replacements needed 25,097 more sites (365.9 um2).
+
+The ECO
+=======
+
+``make signoff-eco`` (``eco/eco.mk``) runs on a copy of the frozen final database, in
+``build/slrx/eco/``, every stage with the patched layer RC, extraction rules and don't-use
+list:
+
+1. ``eco/kit_start.tcl``: fill removed, every banned instance replaced, the replacements
+   legalized with every other cell locked, the frozen SPEF read again at the raised rules.
+2. The post-route ECO stage's repair (``flow/eco.tcl``) on estimates for the changed nets.
+3. ``eco/kit_route.sh``: every signal net loses its wires and keeps its guides, and the whole
+   die is routed from the guides at the frozen routing's 12 threads. Routes that kept the
+   unchanged nets' wires stopped on DRT-1231 in trials kit-1 to kit-4.
+4. Two more post-route passes (``eco/kit_post.tcl``: ``flow/eco.tcl`` with no buffer removal,
+   since a removal's route merge stopped trial kit-5 with GRT-0703; the second aims 25 ps
+   above the first's gap between estimate and extraction), each routing its changed nets with
+   every other net held (``eco/kit_post_route.sh``, which releases the nets around a marker
+   that outlasts the held route's tries, ``eco/kit_release.tcl``).
+5. Fill, final database, DEF, netlist, picture and GDS by the frozen flow's own final stage.
 
 Timing before and after
 =======================
 
-The table gives route-3's database timed with the update applied and no repair (run kit-1,
-``runs/kit_margin.rst``), functional mode, which shows what the ECO's repair has to recover.
-Route-4, the first run with the closure changes, ends at +26.9 ps of setup and +6.5 ps of hold
-at FF with the installed kit (``runs/route4.rst``). The ECO has not been run, so its column
-is empty.
+Functional mode unless named. "Before" is rebuild-1 on the installed kit, from its whole
+sign-off (``runs/rebuild1.rst``); "update applied, no repair" is the same database with the
+replacements in and the raised rules, at the start of kit-6's first repair (the stage's own
+OpenRCX timing); "after" is trial kit-6's final database (``runs/eco.rst``): its sign-off at the raised extraction rules, ``signoff run signoff/slrx_eco.toml --record -j 8`` at 64ff3f7 (slack 42 of 42, electrical 13 of 13, clocks 22 of 22 passed), and the stage's own OpenRCX timing (``make eco-kit-report``) for the SS and FF figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - installed kit (route-3)
-     - update applied, banned cells replaced, no repair (kit-1)
-     - after the ECO
+     - before the update (rebuild-1)
+     - update applied, no repair (kit-6 start)
+     - after the ECO (kit-6)
    * - setup WNS / TNS at SS
-     - -32.1 / -263.0 ps
-     - -88.3 / -6,385.6 ps, 240 endpoints
-     - kit-5 routed, before its repair pass: -77.9 / -491.3 ps
+     - +25.4 / 0 ps
+     - -78.0 / -992.8 ps
+     - +6.3 ps / 0 (sign-off worst over the corners: +6.3 ps)
    * - hold WNS at SS / FF
-     - +18.9 / +1.6 ps
-     - +18.3 / -2.1 ps
-     - kit-5 as above: +25.8 / +8.0 ps
-   * - shift-mode hold at SS / FF
-     - +32.3 / +8.6 ps
-     - +33.2 / +5.7 ps
-     - not run
-   * - signal slew misses at SS / TT / FF
-     - 7 / 0 / 0 pins
-     - 209 / 110 / 170 pins
-     - kit-5 as above, SS only: worst 406.4 ps
-   * - clock-pin slew at TT
-     - 140.3 ps
-     - 153.1 ps
-     - not run
-   * - changed instances against the frozen database
+     - +29.4 / +8.3 ps
+     - +30.3 / +6.9 ps
+     - +25.4 / +6.5 ps (sign-off worst: +6.5 ps)
+   * - shift-mode hold, SS / TT / FF
+     - met at each
+     - not timed
+     - met at each (sign-off slack)
+   * - signal slew and capacitance misses
+     - none
+     - 155 pins or nets at SS or FF
+     - none (sign-off electrical)
+   * - clock-pin slew at TT (limit 60 ps)
+     - met
+     - not timed
+     - met (sign-off clocks); the tree was left as frozen
+   * - changed instances against the frozen database, replacements left out
      -
      -
-     - 0.10% (58 of 57,546: 32 resized, 26 added), limit under 10%; macros and special wiring
-       as frozen (kit-5's routed database, ``scripts/count_changes.tcl``)
+     - 0.41% (235 of 57,544: 111 resized, 124 added), limit under 10%; macros and special wiring as frozen
 
-The capacitance raise alone costs 55.6 ps of setup at SS and shows no hold miss; the
-replacements' input capacitance and their speed at FF add the rest, which is why the study
-swaps them in before timing.
+The margin study on route-3 (run kit-1, ``runs/kit_margin.rst``) gives the cost by kind: the
+capacitance raise alone costs 55.6 ps of setup at SS and shows no hold miss; the replacements'
+input capacitance and their speed at FF add the rest, which is why both the study and the ECO
+swap them in before timing.
 
 Runs
 ====
 
-The study ran on a rebuild of commit 4efbecb, the design of run route-3, whose extracted timing
-equals route-3's. The ECO (``make eco-kit``) and its sign-off (``signoff/slrx_eco.toml``) are
-written and have not yet given a routed database.
-
-The frozen design is now run route-6 with its post-route ECO (``runs/route6.rst``): SIGNOFF
-PASS with +4.5 ps of setup at SS and +6.7 ps of hold at FF on the installed kit. Trial kit-2
-(``runs/eco.rst``) ran the kit-update ECO's first stages on route-6's final database before
-its post-route ECO: 18,938 banned instances replaced, 981 re-expressed with two cells, 25,099
-extra sites (365.9 um2); with the raised rules and the new nets estimated from placement,
-setup at SS started at -101.5 ps (TNS -1,262.4 ps) and hold at FF at -3.1 ps, and two repair
-rounds estimated +8.0 ps and +7.6 ps. Its detailed route stopped on DRT-1231 in the third pass,
-so these are estimates before routing, not results of the ECO.
-
-Trial kit-5 (``runs/eco.rst``, commit 301430a) routed the ECO: every signal net was routed
-again from its guides, to 0 markers, after trials with the unchanged nets' wires kept had
-stopped on DRT-1231. Its figures in the tables come from the routing session's extraction with
-the raised rules and from the project's scripts on that routed database. The second post-route
-pass, which is to repair the setup and slew misses, stopped with GRT-0703, so the ECO has no
-final database and no sign-off yet; the figures in the last column are not sign-off figures.
+Trials kit-1 to kit-5 (``runs/eco.rst``, ``runs/kit_margin.rst``) ran on route-3's and
+route-6's databases; kit-5 routed the ECO but stopped in its repair after routing with GRT-0703.
+Trial kit-6 ran on rebuild-1's final database, started by ``make signoff`` from a clean checkout
+at 8533607, with the stages of 5be3ab5 after its second post-route pass: 18,935 banned instances replaced, a whole-die route from the
+guides to 0 markers, three post-route passes, and a fix stage for the 4 shorts that the first
+ECO sign-off's LVS found. The second ECO sign-off gives SIGNOFF FAIL on one check, routing: 3
+end-of-line keep-out markers on M2 between a net of the fix stage and a held clock net, which
+the held-net route did not see (``signoff/pending``). Every other check passes, among them
+frozen (pins, pin order, outline, clock tree), equiv against the frozen synthesized netlist,
+lvs, drc, slack, electrical and clocks. The ECO is therefore not signed off yet.

@@ -197,3 +197,20 @@ threads and 12 for the whole-die route. Figures at SS and FF with the raised rul
   check passes, 11 views; its ``ports.txt`` is compared with the frozen design's in
   ``doc/integration.rst``. The fix stage changes the wires of 9 nets only; the views were not
   built again.
+- Second ECO sign-off of kit-6, after the fix stage (``make signoff-eco SIGNOFF_FLAGS="--record
+  -j 8"`` at 64ff3f7; a run started at 06:06 was stopped once lvs had shown the shorts gone,
+  because its pending row for them had become stale and would have failed the verdict):
+  **SIGNOFF FAIL slrx_eco: 28 passed; failed: routing**. Routing: 3 Lef58EolKeepOut markers on
+  M2 at (171.358, 62.712 to 62.730) um between ``_22238_``, routed again by the fix stage, and
+  the clock net ``clknet_4_4_0__46332_``, held in that route; the router reported 0 markers.
+  Every other check passed: frozen (pins, pin order, outline, clock tree), equiv, lvs, drc,
+  slack (42 of 42), electrical, corners, clocks, ir, gatesim, power, macros. Figures recorded in
+  ``signoff.csv``: setup slack +6.3 ps, hold slack +6.5 ps, cell area 8,634.6 um2, 417,860 um
+  of wire, 45.40 mW.
+- Own scripts of ``make signoff-eco`` on the final database: ``make check-banned`` PASS, 0
+  banned of 58,641 instances; ``make check-changes`` PASS, 235 of 57,544 frozen instances
+  changed (0.41%: 111 resized, 124 added, none moved or removed), 18,935 replacements left out,
+  macros and special wiring as frozen; ``make check-scan``: PASS, 16 of 16 chains shift (742 or 743 cycles), last flops on their scan outputs' clocks; ``make check-targets``:
+  PASS, SLVT 6,232 of 58,641 cells (10.63%), utilization 64.49% final with taps; ``make clock-skew`` with the raised rules: clk_core over 10,432 clock pins, insertion delay 277.8 / 324.4 / 380.4 ps and skew 102.6 ps at SS (rebuild-1: 97.8 ps), 80.9 ps at TT.
+- ``make handoff-eco`` again on the final database after the fix stage: read-back check
+  passes, 11 views; ``ports.txt`` gives the same figures as before the fix.

@@ -146,6 +146,17 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; drc passed
      - 8,249 um2 of cells, 31,175.5 um2 die
 
+   * - kit-6 (kit-update ECO on rebuild-1)
+     - 64ff3f7
+     - ECO to GDS, ``signoff run signoff/slrx_eco.toml`` at the raised rules: SIGNOFF FAIL on
+       routing only (3 end-of-line keep-out markers)
+     - +6.3
+     - 0
+     - +25.4 slow, +6.5 fast
+     - 0
+     - 0 router markers; signoff's routing check: 3 markers; drc and lvs pass
+     - 8,635 um2 of cells, 31,175.5 um2 die
+
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
 
@@ -167,6 +178,9 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - rebuild-1
      - 270.4 / 315.0 / 368.1
      - 97.8
+   * - kit-6, raised rules
+     - 277.8 / 324.4 / 380.4
+     - 102.6
 
 Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
 parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
@@ -184,6 +198,6 @@ rebuilt from a clean checkout by ``make signoff``. ``slrx_place.png`` is the lay
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
 route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its ECO, and
 ``slrx_rebuild1.png`` that of rebuild-1. The
-post-route ECO stage's trials, the kit-update trials kit-2, kit-4 and kit-5 and the release-bar
-run on route-6 are in ``eco.rst``;
+post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5 and kit-6 and the
+release-bar run on route-6 are in ``eco.rst``, and ``slrx_kit6.png`` is kit-6's final layout;
 ``signoff.csv`` holds the figures of rebuild-1's sign-off.
