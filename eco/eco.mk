@@ -95,18 +95,20 @@ $(ECO_KIT)/5_post2.odb: $(ECO_KIT)/5_post2_repair.odb flow/eco_route.tcl eco/kit
 	mkdir -p $(ECO_KIT)/logs
 	bash eco/kit_post_route.sh
 
-# The shorts that the ECO's sign-off found (LVS, trial kit-6) routed again: both nets of each lose
-# their wires (eco/kit_shorts.tcl, nets in eco/kit_shorts.txt) and are routed with the rest held.
-$(ECO_KIT)/5_fix_repair.odb $(ECO_KIT)/5_fix.odb: private override BUILD := $(ECO_KIT)
-$(ECO_KIT)/5_fix_repair.odb $(ECO_KIT)/5_fix.odb: private override LAYER_RC := $(KIT_LAYER_RC)
-$(ECO_KIT)/5_fix_repair.odb $(ECO_KIT)/5_fix.odb: private override RCX_RULES := $(KIT_RCX_RULES)
+# Check and repair rounds on the result of the held-net passes (eco/kit_fix_route.sh): the router's
+# own check with every net ordinary names markers between a net of those passes and another net,
+# which the router did not see against held wiring (trial kit-6: 4 shorts, then 3 end-of-line
+# keep-out markers), and both nets are routed again with the nets around them not held.
+$(ECO_KIT)/5_fix.odb: private override BUILD := $(ECO_KIT)
+$(ECO_KIT)/5_fix.odb: private override LAYER_RC := $(KIT_LAYER_RC)
+$(ECO_KIT)/5_fix.odb: private override RCX_RULES := $(KIT_RCX_RULES)
 $(ECO_KIT)/5_fix.odb: private export ECO_OUTPUT = $(ECO_KIT)/5_fix.odb
-$(ECO_KIT)/5_fix_repair.odb: $(ECO_KIT)/5_post2.odb eco/kit_shorts.tcl eco/kit_shorts.txt
-	ECO_SHORTS_IN=$< ECO_SHORTS_LIST=eco/kit_shorts.txt ECO_SHORTS_OUT=$@ $(OPENROAD) eco/kit_shorts.tcl
-$(ECO_KIT)/5_fix.odb: $(ECO_KIT)/5_fix_repair.odb flow/eco_route.tcl eco/kit_post_route.sh eco/kit_release.tcl \
-		constraints/func.sdc
+$(ECO_KIT)/5_fix.odb: private export FIX_INPUT = $(ECO_KIT)/5_post2.odb
+$(ECO_KIT)/5_fix.odb: $(ECO_KIT)/5_post2.odb eco/kit_fix_route.sh eco/kit_check.tcl eco/kit_shorts.tcl eco/kit_release.tcl \
+		flow/eco_route.tcl constraints/func.sdc
 	mkdir -p $(ECO_KIT)/logs
-	bash eco/kit_post_route.sh
+	FIX_ROUTED="$$(ls $(ECO_KIT)/reports/5_post_nets.txt $(ECO_KIT)/reports/5_post2_nets.txt \
+		$(ECO_KIT)/5_post_try*.nets $(ECO_KIT)/5_post2_try*.nets 2>/dev/null)" bash eco/kit_fix_route.sh
 
 # fill, final database, DEF, netlist and picture by the frozen flow's own final stage
 $(ECO_KIT)/6_final.odb: private export FINAL_INPUT = $(ECO_KIT)/5_fix.odb

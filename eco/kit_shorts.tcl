@@ -1,6 +1,6 @@
-# The nets named in eco/kit_shorts.txt (both nets of each short that the ECO's sign-off found)
-# lose their wires and keep their guides, so that flow/eco_route.tcl routes them again with every
-# other net held. Reads ECO_SHORTS_IN and ECO_SHORTS_LIST, writes ECO_SHORTS_OUT.
+# The nets listed in ECO_SHORTS_LIST (both nets of each marker that eco/kit_check.tcl names) lose
+# their wires and keep their guides, so that flow/eco_route.tcl routes them again. Reads
+# ECO_SHORTS_IN, writes ECO_SHORTS_OUT; used by eco/kit_fix_route.sh.
 read_db $::env(ECO_SHORTS_IN)
 set block [ord::get_db_block]
 set file [open $::env(ECO_SHORTS_LIST)]
