@@ -175,22 +175,23 @@ What the kit update changed at the ports
 ========================================
 
 From ``ports.txt`` of the frozen design's hand-off views (``make handoff`` on rebuild-1's final
-database, at commit 5be3ab5) and of the ECO's (``make handoff-eco`` on trial kit-6's final
-database, raised extraction rules, at 64ff3f7), from the models at an output load of 5 fF. Times
+database, at commit 5be3ab5) and of the ECO's (``make handoff-eco`` on trial kit-7's final
+database, raised extraction rules, at 255f397), from the models at an output load of 5 fF. Times
 in ps, pin capacitance in fF; setup and hold are the models' constraints at the port, clock to
 output is the range over the group. Both files list every group at SS, TT and FF; the groups
-that moved most are below. The ECO's sign-off did not pass (3 routing markers, see the README),
-so these views are not yet signed-off views.
+that moved most are below. The ECO database behind these views passed its sign-off (kit-7,
+SIGNOFF PASS slrx_eco); kit-6's views, built before its fix stage, differed from them by at most
+0.7 ps in any figure of ``ports.txt``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - frozen (rebuild-1)
-     - ECO (kit-6)
+     - ECO (kit-7)
    * - clk_core insertion delay, SS / FF
      - 233.3-369.0 / 143.9-226.6
-     - 238.8-379.1 / 147.2-234.2
+     - 238.8-379.1 / 147.2-233.7
    * - clk_dec insertion delay, SS
      - 152.2-194.9
      - 153.5-195.4
@@ -217,7 +218,7 @@ so these views are not yet signed-off views.
      - 63.7 / 94.8; 8.30
    * - ``scan_out`` (clk_core) clock to output, SS; pin capacitance
      - 399.8-450.2; 29.61
-     - 407.7-462.3; 31.97
+     - 407.7-462.0; 31.97
 
 The raised wire capacitance lengthens the clock tree (up to 10 ps more clk_core insertion at
 SS) and the output paths (up to 12 ps more clock to output), and raises every input's pin

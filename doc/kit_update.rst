@@ -36,7 +36,7 @@ function for route-3.
 
    * - kind
      - before the update (rebuild-1's final netlist)
-     - after the ECO (kit-6's final netlist)
+     - after the ECO (kit-7's final netlist)
    * - one-third drives, RVT
      - 17,118
      - 0
@@ -78,7 +78,11 @@ list:
    above the first's gap between estimate and extraction), each routing its changed nets with
    every other net held (``eco/kit_post_route.sh``, which releases the nets around a marker
    that outlasts the held route's tries, ``eco/kit_release.tcl``).
-5. Fill, final database, DEF, netlist, picture and GDS by the frozen flow's own final stage.
+5. A fix stage (``eco/kit_fix_route.sh``): the router's own rule check over the die with every
+   net ordinary (``eco/kit_check.tcl``) names the markers between a net of the held-net passes
+   and another net, which the held-net route did not see against held wiring; both nets are
+   routed again with the nets around the marker not held, for up to two rounds.
+6. Fill, final database, DEF, netlist, picture and GDS by the frozen flow's own final stage.
 
 Timing before and after
 =======================
@@ -86,7 +90,10 @@ Timing before and after
 Functional mode unless named. "Before" is rebuild-1 on the installed kit, from its whole
 sign-off (``runs/rebuild1.rst``); "update applied, no repair" is the same database with the
 replacements in and the raised rules, at the start of kit-6's first repair (the stage's own
-OpenRCX timing); "after" is trial kit-6's final database (``runs/eco.rst``): its sign-off at the raised extraction rules, ``signoff run signoff/slrx_eco.toml --record -j 8`` at 64ff3f7 (slack 42 of 42, electrical 13 of 13, clocks 22 of 22 passed), and the stage's own OpenRCX timing (``make eco-kit-report``) for the SS and FF figures.
+OpenRCX timing); "after" is trial kit-7's final database (``runs/eco.rst``): its sign-off at the
+raised extraction rules, ``make signoff-eco SIGNOFF_FLAGS="--record -j 8"`` at 255f397 (SIGNOFF
+PASS; slack 42 of 42, electrical 13 of 13, clocks 22 of 22), and the fix stage's own OpenRCX
+timing for the SS figures.
 
 .. list-table::
    :header-rows: 1
@@ -94,15 +101,15 @@ OpenRCX timing); "after" is trial kit-6's final database (``runs/eco.rst``): its
    * - figure
      - before the update (rebuild-1)
      - update applied, no repair (kit-6 start)
-     - after the ECO (kit-6)
+     - after the ECO (kit-7)
    * - setup WNS / TNS at SS
      - +25.4 / 0 ps
      - -78.0 / -992.8 ps
-     - +6.3 ps / 0 (sign-off worst over the corners: +6.3 ps)
+     - +6.4 ps / 0 (sign-off worst over the corners: +6.35 ps)
    * - hold WNS at SS / FF
      - +29.4 / +8.3 ps
      - +30.3 / +6.9 ps
-     - +25.4 / +6.5 ps (sign-off worst: +6.5 ps)
+     - +25.4 / +6.5 ps (sign-off worst: +6.46 ps)
    * - shift-mode hold, SS / TT / FF
      - met at each
      - not timed
@@ -131,10 +138,17 @@ Runs
 Trials kit-1 to kit-5 (``runs/eco.rst``, ``runs/kit_margin.rst``) ran on route-3's and
 route-6's databases; kit-5 routed the ECO but stopped in its repair after routing with GRT-0703.
 Trial kit-6 ran on rebuild-1's final database, started by ``make signoff`` from a clean checkout
-at 8533607, with the stages of 5be3ab5 after its second post-route pass: 18,935 banned instances replaced, a whole-die route from the
-guides to 0 markers, three post-route passes, and a fix stage for the 4 shorts that the first
-ECO sign-off's LVS found. The second ECO sign-off gives SIGNOFF FAIL on one check, routing: 3
-end-of-line keep-out markers on M2 between a net of the fix stage and a held clock net, which
-the held-net route did not see (``signoff/pending``). Every other check passes, among them
-frozen (pins, pin order, outline, clock tree), equiv against the frozen synthesized netlist,
-lvs, drc, slack, electrical and clocks. The ECO is therefore not signed off yet.
+at 8533607, with the stages of 5be3ab5 after its second post-route pass: 18,935 banned instances
+replaced, a whole-die route from the guides to 0 markers, three post-route passes, and a fix
+stage for the 4 shorts that the first ECO sign-off's LVS found, from a hand list. Its second ECO
+sign-off gave SIGNOFF FAIL on routing alone: 3 end-of-line keep-out markers on M2 between a net
+and a held clock net, which the held-net route had not seen. Trial kit-7 kept kit-6's databases
+up to the third pass and ran the fix stage by check rounds (2bc563c): the check found the 4 shorts
+and the 3 end-of-line markers that the two sign-offs had found, and after two rounds the ECO's
+sign-off gives **SIGNOFF PASS slrx_eco: 29 passed** (255f397), among them frozen (pins, pin
+order, outline, clock tree), equiv against the frozen synthesized netlist, routing, lvs, drc,
+slack, electrical and clocks.
+Trial kit-8 repeated the whole ECO by one make command from rebuild-1's final database at 2bc563c,
+and its final DEF and netlist were byte-identical to kit-7's (``runs/eco.rst``). The ECO's release
+bars have no result yet, and release 1.0 is not made: both designs are still to be rebuilt and
+signed off by one ``make signoff`` from a clean checkout.

@@ -214,3 +214,82 @@ threads and 12 for the whole-die route. Figures at SS and FF with the raised rul
   PASS, SLVT 6,232 of 58,641 cells (10.63%), utilization 64.49% final with taps; ``make clock-skew`` with the raised rules: clk_core over 10,432 clock pins, insertion delay 277.8 / 324.4 / 380.4 ps and skew 102.6 ps at SS (rebuild-1: 97.8 ps), 80.9 ps at TT.
 - ``make handoff-eco`` again on the final database after the fix stage: read-back check
   passes, 11 views; ``ports.txt`` gives the same figures as before the fix.
+
+Kit update, trial kit-7
+=======================
+
+Trial kit-6's databases up to the third post-route pass (``5_post2.odb``), with the fix stage
+made from the committed scripts at 2bc563c: ``make build/slrx/eco/5_fix.odb`` runs
+``eco/kit_fix_route.sh``, which replaces the hand list ``eco/kit_shorts.txt``. Each round
+reads the routed database with every net ordinary and runs the detailed router's own rule check
+over the die (``eco/kit_check.tcl``, ``drt::check_drc``, 8 threads, about 150 s and 36.5 GB),
+keeps the markers between two nets of which one was routed by a held-net pass (the nets listed
+in ``reports/5_post_nets.txt``, ``reports/5_post2_nets.txt`` and the tries' ``.nets`` files,
+493 nets), routes both nets of each again and releases the nets around each marker, which keep
+their wires but are not held (``eco/kit_release.tcl``, 1.5 um).
+
+- Round 1 on ``5_post2.odb``: 895 markers over the die, 21 of them between two nets with one
+  routed by a held-net pass: 7 shorts (the 4 that the first ECO sign-off's LVS had found), 11
+  end-of-line keep-out markers (among them the 3 between ``_22238_`` and the clock net
+  ``clknet_4_4_0__46332_`` that the second ECO sign-off's routing check had found, already present
+  before kit-6's hand fix) and 3 corner-spacing markers; 19 nets routed again, 1,028 nets released
+  around them, 58,845 held; 124 router markers after the first pass, 0 after the sixth; 590 s.
+  Extracted: setup +6.4 ps at SS, hold +25.4 ps at SS and +6.5 ps at FF.
+- Round 2: 872 markers over the die, 6 kept (2 end-of-line keep-out, 4 corner spacing, all
+  between nets that round 1 had released or routed), 12 nets routed again (3 of them clock leaf
+  nets), 806 released; 0 markers, 461 s; extracted as round 1.
+- Round 3's check: 855 markers over the die, 7 kept (2 end-of-line keep-out, 5 corner spacing),
+  so the stage wrote its warning and went on with round 2's database. The markers that the router's
+  check gives away from any change lie on lines of its own work grid (for example y = 95.755 um and
+  y = 67.829 um), which is why the stage does not stop on them; whether those 7 are real was not
+  looked at one by one.
+- ECO sign-off on the final database from that fix (``make signoff-eco SIGNOFF_FLAGS="--record -j
+  8"`` at 255f397, 07:51 to 08:19): **SIGNOFF PASS slrx_eco: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record**. Routing 6 of 6, lvs 7 of 7, drc 3 of 3, frozen 4 of 4 (pins,
+  pin order, outline, clock tree), equiv 6 of 6, slack 42 of 42, clocks 22 of 22, electrical 13 of
+  13, ir 2 of 2, gatesim 24 of 24. Recorded in ``signoff.csv``: setup slack +6.35 ps, hold slack
+  +6.46 ps, 45.40 mW, 417,881 um of wire.
+- Own scripts of the same make run: ``make check-banned`` PASS, 0 banned of 58,641 instances;
+  ``make check-changes`` PASS, 235 of 57,544 frozen instances changed (0.41%: 111 resized, 124
+  added, none moved or removed), 18,935 replacements left out, macros and special wiring as frozen;
+  ``make check-scan`` PASS, 16 of 16 chains (742 or 743 cycles); ``make check-targets`` PASS, SLVT
+  10.63%, utilization 64.49% final with taps; ``make clock-skew`` at the raised rules: clk_core
+  over 10,432 clock pins, insertion delay 277.8 / 324.4 / 379.2 ps and skew 101.4 ps at SS, 80.2 ps
+  at TT, 68.9 ps at FF. The layout picture is the same file as kit-6's (``slrx_kit6.png``): the
+  picture leaves wires out and the fix changes wires only.
+
+Warnings of the SPEF read in the post-route passes
+==================================================
+
+``flow/eco.tcl`` prints STA-1651 ("... not connected to net ...") when it reads the extracted
+SPEF again after a repair round, never at its first read. Read from the logs of kit-6's passes
+and of rebuild-1's frozen ECO stage: every net named in the printed warnings is a net whose pins
+the round changed (in ``reports/5_post_nets.txt``, ``reports/5_post2_nets.txt`` and
+``reports/5_eco_nets.txt``, once the escaped brackets of port names are read alike; the frozen
+stage and kit-6's second pass stopped printing at the limit of 1,000 warnings, so the rest was
+not seen), and the stage times those nets on placement
+estimates after the read ("108 nets estimated" in the third pass). The SPEF describes their
+wiring before the repair, so the warnings name pins that the repair moved to new nets.
+
+Release bars on kit-7, and trial kit-8
+======================================
+
+``signoff run signoff/slrx_eco.toml --release -j 2`` on kit-7's final database was started twice
+in the session of 255f397. The first run was stopped by a memory guard (under 4 GB free) while
+trial kit-8's whole-die route and the ECO's hand-off views ran beside it; the second started
+beside kit-8's sign-off, and the session's machine was replaced before it ended, so its verdict
+was never seen. The ECO has no release-bar result yet.
+
+Trial kit-8 repeated the whole ECO from rebuild-1's frozen final database in a build folder of
+its own, at 2bc563c, by one make command (``make signoff-eco SIGNOFF_FLAGS="--record -j 6"``,
+with the frozen final database and power sources taken as built): the start and repair, the
+whole-die route, the three post-route passes with the automatic release of the nets around the
+second pass's last marker (157 nets, as in kit-6 by hand), the fix stage by check rounds, fill
+and GDS. The router's marker counts equalled kit-6's at every pass, and the final DEF and the
+netlist were byte-identical to kit-7's. Stage times: start and repair about 8 min, whole-die
+route 70.5 min, second pass about 30 min, third pass about 20 min, fix stage about 30 min, final
+database and GDS about 10 min, sign-off about 30 min. Its sign-off at 2bc563c failed on routing
+alone, and only because that commit still held the pending row ``slrx_eco:routing`` under which
+nothing failed (signoff: "remove the row"); 255f397 removes it. Its own scripts' results and its
+record were not read before the machine was replaced, and its figures were not written to
+``signoff.csv``.

@@ -157,6 +157,17 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; signoff's routing check: 3 markers; drc and lvs pass
      - 8,635 um2 of cells, 31,175.5 um2 die
 
+   * - kit-7 (kit-6 with the fix stage by check rounds)
+     - 255f397
+     - ``make signoff-eco``: ECO sign-off at the raised rules SIGNOFF PASS (29 passed), every own
+       script passing
+     - +6.35
+     - 0
+     - +25.4 slow, +6.46 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,635 um2 of cells, 31,175.5 um2 die
+
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
 
@@ -181,6 +192,9 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - kit-6, raised rules
      - 277.8 / 324.4 / 380.4
      - 102.6
+   * - kit-7, raised rules
+     - 277.8 / 324.4 / 379.2
+     - 101.4
 
 Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
 parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
@@ -198,6 +212,7 @@ rebuilt from a clean checkout by ``make signoff``. ``slrx_place.png`` is the lay
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
 route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its ECO, and
 ``slrx_rebuild1.png`` that of rebuild-1. The
-post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5 and kit-6 and the
-release-bar run on route-6 are in ``eco.rst``, and ``slrx_kit6.png`` is kit-6's final layout;
-``signoff.csv`` holds the figures of rebuild-1's sign-off.
+post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5, kit-6 and kit-7 and the
+release-bar run on route-6 are in ``eco.rst``, with trial kit-8 (the whole ECO again by one make
+command at 2bc563c, final DEF and netlist byte-identical to kit-7's), and ``slrx_kit6.png`` is kit-6's final layout (kit-7's is the
+same picture); ``signoff.csv`` holds the figures of rebuild-1's sign-off and kit-7's ECO sign-off.

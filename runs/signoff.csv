@@ -25,11 +25,11 @@ slrx_eco,core_area_um2,29628.4
 slrx_eco,die_area_um2,31175.5
 slrx_eco,excepted_endpoints,848
 slrx_eco,exceptions,22
-slrx_eco,hold_slack_ns,0.006459
+slrx_eco,hold_slack_ns,0.00646
 slrx_eco,max_delays_ns,1.16257
 slrx_eco,period_ns,1.16257
 slrx_eco,power_mw,45.3956
-slrx_eco,setup_slack_ns,0.006334
+slrx_eco,setup_slack_ns,0.006352
 slrx_eco,synth_cells,50397
 slrx_eco,timed_endpoints,50664
-slrx_eco,wire_length_um,417861
+slrx_eco,wire_length_um,417881

@@ -13,18 +13,23 @@ Final layout of run rebuild-1, the frozen design: cells by kind, the eight macro
 the south edge and the signal pins on the west (ingress), east (egress) and north (register
 port, clock and test) edges; wires are left out.
 
-**Status: frozen design signed off and passing the release bars; kit-update ECO not signed off (SIGNOFF FAIL on 3 end-of-line keep-out markers, every other sign-off check passing); release 1.0 not made.**
+**Status: frozen design signed off and passing the release bars; kit-update ECO signed off (SIGNOFF PASS at the raised capacitance); release 1.0 not made, because both have not yet been rebuilt and signed off by one `make signoff` from a clean checkout.**
 Run rebuild-1 (`runs/rebuild1.rst`) is the frozen design: `make signoff SIGNOFF_FLAGS="--record -j 6"`
 rebuilt it from a clean checkout (commit 8533607 for its frozen part, whose flow is that of
 64fd38e) to GDS and gave **SIGNOFF PASS** for `signoff/slrx.toml`, recorded in
 `runs/signoff.csv`, with no pending row for `slrx` and every own script passing. `signoff run signoff/slrx.toml --release` on the same database then passed the release bars (30 passed).
-The kit-update ECO (trial kit-6, `runs/eco.rst`) was built on rebuild-1's final database by
-the same make run and the stages added at 5be3ab5: every banned instance replaced (0 banned of 58,641), 0.41% of the
-frozen instances changed, macros, special wiring, pins and outline as frozen, setup and hold met
-at every corner with the raised capacitance, equiv, lvs, drc and clocks passing. Its sign-off
-(`signoff run signoff/slrx_eco.toml --record -j 8` at 64ff3f7, `runs/signoff.csv`) gives
-**SIGNOFF FAIL** on one check: routing, 3 end-of-line keep-out markers on M2 between a net that
-the ECO's last held-net route rerouted and a held clock net (`signoff/pending`, "Open items").
+The kit-update ECO (trial kit-7, `runs/eco.rst`) was built on rebuild-1's final database:
+trial kit-6's stages by make up to the third post-route pass, then the fix stage of 2bc563c,
+which checks the held-net routes with the router's own rule check and routes the nets at each
+marker again. Every banned instance is replaced (0 banned of 58,641), 0.41% of the frozen
+instances changed, macros, special wiring, pins, outline and clock tree as frozen, setup and hold
+met at every corner with the raised capacitance. Its sign-off (`make signoff-eco
+SIGNOFF_FLAGS="--record -j 8"` at 255f397, `signoff run signoff/slrx_eco.toml` at the raised
+extraction rules, `runs/signoff.csv`) gives **SIGNOFF PASS slrx_eco: 29 passed**, with every own
+script of the ECO passing.
+The ECO's release bars (`signoff run signoff/slrx_eco.toml --release`) have no result yet: of two
+runs on kit-7, one was stopped by a memory guard and the other's verdict was lost with its machine
+(`runs/eco.rst`, "Release bars on kit-7, and trial kit-8").
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -37,17 +42,17 @@ Utilization at floorplan is now 56.24%.
 Figures name the run in `runs/runs.rst` that made them. Bench figures come from the whole
 sign-off of rebuild-1, on the RTL of f82963f (the last RTL change). The frozen design's figures
 come from rebuild-1's whole sign-off or, where a make target is named, from that target on its
-final database. The ECO's come from trial kit-6: its whole sign-off, `make signoff-eco SIGNOFF_FLAGS="--record -j 8"` at commit 64ff3f7 (`signoff run signoff/slrx_eco.toml` at the raised extraction rules), or the make target named.
+final database. The ECO's come from trial kit-7: its whole sign-off, `make signoff-eco SIGNOFF_FLAGS="--record -j 8"` at commit 255f397 (`signoff run signoff/slrx_eco.toml` at the raised extraction rules), or the make target named in the same make run.
 
-| target | limit | frozen design (rebuild-1) | kit-update ECO (kit-6) |
+| target | limit | frozen design (rebuild-1) | kit-update ECO (kit-7) |
 |---|---|---|---|
-| core clock | 1162.574 ps | setup slack +25.4 ps at SS with 5% OCV, routed and extracted; `make report` gives +25.4 ps too (route-6: +4.5 ps, route-3: -32.1 ps) | setup slack +6.3 ps at SS with the raised rules; the stage's own extraction gives +6.3 ps too; not signed off (routing) |
-| hold, functional mode | 0 ps | +8.3 ps at FF; +29.4 ps at SS (`make report`) | +6.5 ps at FF (sign-off) |
+| core clock | 1162.574 ps | setup slack +25.4 ps at SS with 5% OCV, routed and extracted; `make report` gives +25.4 ps too (route-6: +4.5 ps, route-3: -32.1 ps) | setup slack +6.35 ps at SS with the raised rules; the fix stage's own extraction gives +6.4 ps |
+| hold, functional mode | 0 ps | +8.3 ps at FF; +29.4 ps at SS (`make report`) | +6.46 ps at FF (sign-off); +25.4 ps at SS (the fix stage's extraction) |
 | hold, shift mode | 0 ps | met at SS, TT and FF (route-3: -22.5 ps) | met at SS, TT and FF |
 | global route overflow | 0 | 0 | 0 in every incremental global route of the ECO |
-| detailed route | no marker | 0 markers; drc, lvs and routing checks pass | 0 markers; drc, lvs and routing checks pass |
+| detailed route | no marker | 0 markers; drc, lvs and routing checks pass | 0 router markers in every ECO route; drc, lvs and routing checks pass |
 | clock-pin slew | 60 ps at TT | met | met; the clock tree kept as frozen (frozen keep `clock_tree` passes) |
-| clk_core skew, insertion delay | | 97.8 ps, 270.4 to 368.1 ps at SS (`make clock-skew`; route-6: 91.0 ps) | 102.6 ps, 277.8 to 380.4 ps at SS with the raised rules (`make clock-skew`) |
+| clk_core skew, insertion delay | | 97.8 ps, 270.4 to 368.1 ps at SS (`make clock-skew`; route-6: 91.0 ps) | 101.4 ps, 277.8 to 379.2 ps at SS with the raised rules (`make clock-skew`) |
 | signal slew and capacitance | 320 ps | met | met |
 | port registers from the clock's mean arrival | 30 ps | met | met |
 | die area | 31,175.6 um2 | 31,175.5 um2 (222.048 x 140.400 um) | same outline (frozen keep) |
@@ -59,11 +64,11 @@ final database. The ECO's come from trial kit-6: its whole sign-off, `make signo
 | utilization at floorplan | 56% | 56.24% in the frozen outline; 63.19% final (`make check-targets`) | 56.24% at floorplan (frozen); 64.49% final (`make check-targets`) |
 | SLVT share | at most 32% of cells | 10.58% (`make check-targets`) | 10.63% (`make check-targets`) |
 | scan | 16 balanced chains | 16 chains of 742 or 743 shift cycles each, 2 lockup latches (`make check-floorplan`) | |
-| scan shift through every chain | every chain | 16 of 16 on the final database (`make check-scan`) | 16 of 16 on the final database (`make check-scan`, 176 s) |
+| scan shift through every chain | every chain | 16 of 16 on the final database (`make check-scan`) | 16 of 16 on the final database (`make check-scan`) |
 | no unknown control output after reset (four-state) | none | none (`make check-reset-x`) | |
 | static IR drop | 2% on VDD and VSS | passes | passes |
 | power | | 44.97 mW | 45.40 mW |
-| bench coverage, mutants | 90%; 26 of 30 | lines 100%, branches 99.4%; 27 of 30 | |
+| bench coverage, mutants | 90%; 26 of 30 | lines 100%, branches 99.4%; 27 of 30 | same RTL; the ECO sign-off's coverage and mutants checks pass |
 | banned cells after the kit update | 0 | 18,935 in rebuild-1's final database (17,118 RVT, 232 LVT, 1,585 SLVT one-third drives; no SLVT scan flop) | 0 of 58,641 instances in the ECO's final netlist (`make check-banned`) |
 | changed instances in the ECO | under 10% | | 0.41% (235 of 57,544: 111 resized, 124 added, none moved or removed; 18,935 replacements left out); macros and special wiring as frozen (`make check-changes` on the final database) |
 
@@ -126,22 +131,23 @@ files by `make place`.
 
 ## Open items
 
-- **Kit-update ECO: 3 routing markers.** The ECO's held-net routes hold the unchanged nets as
-  special wiring, and the router did not keep the rerouted nets to every rule against them: the
-  first ECO sign-off found 4 shorts, the fix stage cured them, and the second found 3
-  end-of-line keep-out markers on M2 between a net of that fix and a held clock net
-  (`signoff/pending`). Next: route the named nets with their neighbours released, or the
-  changed nets with no net held.
-- **Release 1.0 is not made.** `make signoff` from a clean checkout ran
-  in one command up to the ECO's second post-route pass (rebuild-1 and trial kit-6), where its
-  held-net route failed; the ECO's later stages (the release of nets around a marker, the third
-  pass, the fix of the sign-off's LVS shorts) were added then and run by make in the same build
-  folder, not yet from a clean checkout in one run. The ECO is not signed off, so
-  `signoff run signoff/slrx_eco.toml --release` has not run and no release is named.
-- **The ECO's shorts were named by the sign-off.** The held-net route of the post-route passes
-  left 4 shorts that the router did not report (`runs/eco.rst`, kit-6); `eco/kit_shorts.txt`
-  lists them for the fix stage, so a rebuild whose routing differs needs the sign-off's LVS
-  again. Why the held copies of the wires did not stop the router is not found.
+- **Release 1.0 is not made.** `make signoff` from a clean checkout ran in one command up to
+  the ECO's second post-route pass (rebuild-1 and trial kit-6), where its held-net route failed;
+  the ECO's later stages (the release of nets around a marker, the third pass, the fix stage by
+  check rounds) were added then. Trial kit-7 ran those stages by make in the same build folder,
+  and trial kit-8 repeated the whole ECO from rebuild-1's final database by one make command at
+  2bc563c, with a final DEF and netlist byte-identical to kit-7's. No run has yet rebuilt both designs from a clean checkout in one `make signoff`,
+  so no release is named.
+- **The held-net route does not see all of the held wiring.** The router reported 0 markers
+  where nets that it had routed met held nets (kit-6: 4 shorts and 3 end-of-line keep-out
+  markers). The fix stage (`eco/kit_fix_route.sh`) finds them with the router's own rule check
+  and routes them again with their neighbours not held; why the held copies of the wires did not
+  stop the router is not found.
+- **The fix stage's check reports more than the sign-off does.** The router's rule check over
+  the die gives about 870 markers, most of them of one net or on lines of its own work grid;
+  the stage keeps only those between two nets with one routed by a held-net pass, and in kit-7
+  7 of those stayed after two rounds while the sign-off's routing check passed. They were not
+  looked at one by one.
 - **Kit-update estimates.** Each post-route pass of the ECO estimated its rerouted nets too
   kindly (kit-6: +6.0 ps estimated, -22.0 ps extracted); the third pass aims 25 ps above.
 - **Verification weaknesses** are listed in `doc/verification.rst`.
