@@ -481,6 +481,16 @@ four bits. Every copy counts on its own, so that synthesis does not merge them. 
 FIFOs keep one pointer. The bench, coverage and mutant runs passed again on the change
 (``signoff run --only lock,design,bench,coverage,mutants``), and the outline is unchanged.
 
+The frozen flow's scripts have had one change since the frozen design was signed off (run
+rebuild-1): the post-route ECO stage is followed by the check and repair rounds of the
+kit-update ECO (``eco/kit_fix_route.sh``, make target ``5_eco_fix.odb``), which route again the
+nets of a marker that the held-net route did not see. The reason is run rebuild-2
+(``runs/rebuild2.rst``): the same scripts from a clean checkout, on another machine, gave a
+different global route, and the post-route stage's held-net route left a corner-spacing marker
+that the router reported as 0 markers and the sign-off's routing check found. A round that finds
+no such marker copies its input, so a build without one gives the database it gave before. RTL,
+constraints and outline are unchanged.
+
 .. list-table::
    :header-rows: 1
 

@@ -18,6 +18,19 @@ $(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.spef flow/eco.tcl constraints/func.s
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb flow/eco_route.tcl constraints/func.sdc
 	$(call stage,flow/eco_route.tcl)
 
+# Check and repair rounds on the result (eco/kit_fix_route.sh, as on the kit update's held-net
+# passes): the router's own check with every net ordinary names markers between a net that the
+# stage routed and another net, which the held-net route did not see against held wiring, and both
+# nets are routed again with the nets around them not held. Run rebuild-2 met one: a corner-spacing
+# marker on M2 between a net of the stage and a held net, which the router had reported as 0 markers
+# and the sign-off's routing check found. Without such a marker the stage copies its input.
+$(BUILD)/5_eco_fix.odb: private export ECO_OUTPUT = $(BUILD)/5_eco_fix.odb
+$(BUILD)/5_eco_fix.odb: private export FIX_INPUT = $(BUILD)/5_eco.odb
+$(BUILD)/5_eco_fix.odb: $(BUILD)/5_eco.odb eco/kit_fix_route.sh eco/kit_check.tcl eco/kit_shorts.tcl eco/kit_release.tcl \
+		flow/eco_route.tcl constraints/func.sdc
+	mkdir -p $(BUILD)/logs
+	FIX_ROUTED="$$(ls $(BUILD)/reports/5_eco_nets.txt $(BUILD)/5_eco_try*.nets 2>/dev/null)" bash eco/kit_fix_route.sh
+
 # extracted timing of the result in a new session, to set beside the stage's own
 eco-report: $(BUILD)/reports/5_eco_timing.log
 $(BUILD)/reports/5_eco_timing.log: $(BUILD)/5_eco.odb flow/report.tcl constraints/func.sdc

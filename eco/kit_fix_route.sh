@@ -1,5 +1,6 @@
 #!/bin/bash
-# Check and repair rounds after the kit update's held-net routes (make target 5_fix.odb).
+# Check and repair rounds after held-net routes: those of the kit update (make target eco/5_fix.odb)
+# and the frozen flow's post-route ECO stage (make target 5_eco_fix.odb).
 # Each round checks the routed database with every net ordinary (eco/kit_check.tcl). Where a marker
 # lies between two nets and one of them was routed by a held-net pass, both nets lose their wires
 # and keep their guides (eco/kit_shorts.tcl), every signal net with a pin within 1.5 um of the marker
@@ -7,7 +8,7 @@
 # route routes them from its second try on (flow/eco_route.tcl, ECO_ROUTE_TRY=2), so that the nets
 # that meet at the marker are ordinary nets to the router. The nets of a round join the routed list
 # of the next. Markers that stay after the last round are written out and left to the sign-off.
-# Environment: BUILD (the ECO's folder), THREADS, FIX_INPUT, FIX_ROUTED (files that list the nets of
+# Environment: BUILD (the stage's folder), THREADS, FIX_INPUT, FIX_ROUTED (files that list the nets of
 # the held-net passes), ECO_OUTPUT (the result) and what flow/eco_route.tcl reads.
 set -u -o pipefail
 rounds=3

@@ -29,8 +29,9 @@ $(BUILD)/5_route.odb: private override THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/picture.tcl
 	$(call stage,flow/route.tcl)
 
-# the routed database goes through the post-route ECO stage (eco/eco.mk) before fill
-$(BUILD)/6_final.odb: $(BUILD)/5_eco.odb flow/final.tcl flow/picture.tcl
+# the routed database goes through the post-route ECO stage and its check rounds (eco/eco.mk) before fill
+$(BUILD)/6_final.odb: private export FINAL_INPUT = $(BUILD)/5_eco_fix.odb
+$(BUILD)/6_final.odb: $(BUILD)/5_eco_fix.odb flow/final.tcl flow/picture.tcl
 	$(call stage,flow/final.tcl)
 
 # extracted timing of the final database, and its SPEF
