@@ -168,6 +168,28 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; routing, drc and lvs pass
      - 8,635 um2 of cells, 31,175.5 um2 die
 
+   * - rebuild-2
+     - 255f397
+     - ``make signoff`` from a clean checkout on another machine: SIGNOFF FAIL on routing only
+       (1 corner-spacing marker after the post-route stage); stopped in the ECO's first stage
+     - +2.6
+     - 0
+     - +26.5 slow, +6.8 fast
+     - 0
+     - 0 router markers; signoff's routing check: 1 marker; drc and lvs pass
+     - 8,248 um2 of cells, 31,175.5 um2 die
+
+   * - rebuild-2 with check rounds
+     - c0cfddb
+     - the frozen flow's new check rounds on rebuild-2's post-route database, fill, GDS, whole
+       sign-off by hand: SIGNOFF PASS (30 passed)
+     - +2.6
+     - 0
+     - +26.5 slow, +6.8 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,248 um2 of cells, 31,175.5 um2 die
+
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
 
@@ -195,6 +217,12 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - kit-7, raised rules
      - 277.8 / 324.4 / 379.2
      - 101.4
+   * - rebuild-2 (before its check rounds)
+     - 272.6 / 313.3 / 363.5
+     - 90.9
+   * - rebuild-2 with check rounds
+     - 272.6 / 313.3 / 363.5
+     - 90.9
 
 Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
 parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
@@ -208,7 +236,8 @@ inverted where the count is odd) in 146 s.
 The records of the runs that decided something are ``synthesis.rst``,
 ``placement.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``, ``route4.rst`` and ``route6.rst``, and
 ``kit_margin.rst`` for the kit update's margin study, and ``rebuild1.rst`` for the frozen design
-rebuilt from a clean checkout by ``make signoff``. ``slrx_place.png`` is the layout of run
+rebuilt from a clean checkout by ``make signoff``, and ``rebuild2.rst`` for the second such
+rebuild, on another machine, and the check rounds that it led to. ``slrx_place.png`` is the layout of run
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
 route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its ECO, and
 ``slrx_rebuild1.png`` that of rebuild-1. The

@@ -30,6 +30,13 @@ script of the ECO passing.
 The ECO's release bars (`signoff run signoff/slrx_eco.toml --release`) have no result yet: of two
 runs on kit-7, one was stopped by a memory guard and the other's verdict was lost with its machine
 (`runs/eco.rst`, "Release bars on kit-7, and trial kit-8").
+A second clean-checkout `make signoff` (run rebuild-2, `runs/rebuild2.rst`, at 255f397 on another
+machine) gave a frozen database that differs from rebuild-1's from its global route on, and
+**SIGNOFF FAIL slrx** on routing alone: one corner-spacing marker that the post-route stage's
+held-net route had not seen. The frozen flow now runs the ECO's check and repair rounds after
+that stage (commit c0cfddb, `doc/plan.rst`); on rebuild-2's build folder they routed the marker's
+nets again and the sign-off then gave **SIGNOFF PASS slrx: 30 passed** (setup +2.6 ps at SS, hold
++6.8 ps at FF), by hand rather than by one `make signoff`.
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -115,7 +122,7 @@ apt when it is missing.
 | `make formal`, `make bench-claims` | the proofs and the in-design bench behind the surviving mutants |
 | `make cts route final gds` | clock tree, routing, final database and GDS from the placed database |
 | `make report`, `make clock-skew` | OpenRCX extraction of the final database with slack, paths and limits; skew and insertion delay of each clock |
-| `make eco` | the post-route ECO stage on the routed database, part of the flow before fill |
+| `make eco` | the post-route ECO stage on the routed database, part of the flow before fill; its check and repair rounds follow as `build/slrx/5_eco_fix.odb` |
 | `make kit-update`, `make kit-margin` | the kit update's patched layer RC, extraction rules and banned list under `build/`; the margin study |
 | `make eco-kit`, `make check-changes`, `make check-banned` | the kit-update ECO on the frozen final database (`doc/kit_update.rst`); its changed-instance share with macros and special wiring, and the banned count of its netlist |
 | `make signoff-eco`, `make handoff-eco` | the ECO to GDS, `signoff run signoff/slrx_eco.toml` and the own scripts on it; its hand-off views with the raised rules |
@@ -131,14 +138,19 @@ files by `make place`.
 
 ## Open items
 
-- **Release 1.0 is not made.** `make signoff` from a clean checkout ran in one command up to
+- **Release 1.0 is not made.** A clean-checkout `make signoff` with both designs takes about six
+  hours on this machine's 15 cores (rebuild-2: frozen design to GDS 2 h 15 min, its sign-off and
+  own scripts 35 min; trial kit-8: the ECO to GDS 2 h 50 min, its sign-off 30 min), and the two
+  `--release` runs come after it; none has yet run to its end with the check rounds in the
+  frozen flow. `make signoff` from a clean checkout ran in one command up to
   the ECO's second post-route pass (rebuild-1 and trial kit-6), where its held-net route failed;
   the ECO's later stages (the release of nets around a marker, the third pass, the fix stage by
   check rounds) were added then. Trial kit-7 ran those stages by make in the same build folder,
   and trial kit-8 repeated the whole ECO from rebuild-1's final database by one make command at
   2bc563c, with a final DEF and netlist byte-identical to kit-7's. No run has yet rebuilt both designs from a clean checkout in one `make signoff`,
   so no release is named.
-- **The held-net route does not see all of the held wiring.** The router reported 0 markers
+- **The held-net route does not see all of the held wiring**, in the kit-update ECO and in the
+  frozen flow's post-route stage (rebuild-2: one corner-spacing marker). The router reported 0 markers
   where nets that it had routed met held nets (kit-6: 4 shorts and 3 end-of-line keep-out
   markers). The fix stage (`eco/kit_fix_route.sh`) finds them with the router's own rule check
   and routes them again with their neighbours not held; why the held copies of the wires did not
@@ -148,6 +160,10 @@ files by `make place`.
   the stage keeps only those between two nets with one routed by a held-net pass, and in kit-7
   7 of those stayed after two rounds while the sign-off's routing check passed. They were not
   looked at one by one.
+- **The frozen flow's database depends on the machine.** Rebuild-1 and rebuild-2, from the same
+  scripts, agree through the clock tree and differ from the global route on (-57.1 ps against
+  -70.3 ps of setup before repair; route-6 gave -70.3 ps too). The routing stage run twice on one
+  machine gave the same figure; what differs between machines was not found.
 - **Kit-update estimates.** Each post-route pass of the ECO estimated its rerouted nets too
   kindly (kit-6: +6.0 ps estimated, -22.0 ps extracted); the third pass aims 25 ps above.
 - **Verification weaknesses** are listed in `doc/verification.rst`.
