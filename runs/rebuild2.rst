@@ -99,8 +99,8 @@ rounds moved no slack figure by as much as 0.1 ps.
 Own scripts on that final database, each by its make target, all passing: ``make check-scan`` 16
 of 16 chains; ``make check-targets`` SLVT 10.57%, utilization 63.19% final; ``make report``: setup
 +2.6 ps at SS, hold +6.8 ps at FF; ``make clock-skew``: clk_core 272.6 / 313.3 / 363.5 ps and
-90.9 ps of skew at SS, as before the rounds (the clock leaf net that round 2 routed again holds
-neither the earliest nor the latest pin).
+90.9 ps of skew at SS, the same figures as before the rounds, although round 2 routed the clock
+leaf net ``clknet_leaf_164_clk_core_regs`` again.
 
 This is not a clean-checkout ``make signoff``: the check rounds were added to a build folder whose
 earlier stages came from 255f397, and the sign-off was run by hand. Rebuild-1 stays the frozen
