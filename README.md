@@ -136,6 +136,12 @@ apt when it is missing.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed
 files by `make place`.
 
+A release is `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout, then
+`signoff run signoff/slrx.toml --release` and `signoff run signoff/slrx_eco.toml --release` on the
+databases it built. On 15 cores and 47 GB the make run takes about six hours (`runs/rebuild2.rst`,
+`runs/eco.rst`). Its heavy steps can't share the machine: the frozen sign-off at `-j 8` takes up to
+about 24 GB, the ECO's whole-die route 26 GB and the route check of its fix stage up to 36.5 GB.
+
 ## Open items
 
 - **Release 1.0 is not made.** A clean-checkout `make signoff` with both designs takes about six
