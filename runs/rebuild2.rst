@@ -106,3 +106,31 @@ This is not a clean-checkout ``make signoff``: the check rounds were added to a 
 earlier stages came from 255f397, and the sign-off was run by hand. Rebuild-1 stays the frozen
 design that the README names; the next clean-checkout ``make signoff`` is to run with the rounds
 in the flow.
+
+Kit-update ECO on rebuild-2's database, trial kit-9
+===================================================
+
+``make build/slrx/eco/6_final.gds`` in the same build folder, at c0cfddb, on the final database
+of rebuild-2 with its check rounds (from 18:13; the CI trial of ``.ci/run`` at 0dad6ab ran beside
+it at the lowest priority from 18:26 to 18:50). The session ended before the ECO did; what was
+seen:
+
+- ``eco/kit_start.tcl``: 18,936 banned instances replaced, 981 re-expressed with two cells,
+  25,099 extra sites (365.9 um2); 16,534 instances new, replaced or moved, 31,466 nets to route.
+- ``flow/eco.tcl``: start with the raised rules, the new nets estimated: setup WNS -101.6 ps (TNS
+  -1,305.4 ps) at SS, hold -3.0 ps at FF, 150 slew and capacitance misses; one round: +7.9 ps
+  and +7.5 ps estimated, no miss; 25 cells added, 11 resized, 22 swapped in place.
+- Whole-die route from the guides (``eco/kit_route.sh``, 12 threads): 4,809 s, 0 markers, no
+  DRT-1231. Extracted: setup -57.5 ps (TNS -411.7 ps) at SS, hold +27.6 ps at SS and +7.3 ps at
+  FF (kit-6 on rebuild-1's database: -82.7 ps).
+- Second post-route pass: estimated +5.1 ps after three rounds, 3 slew and capacitance misses left
+  after one split; 84 cells added, 37 resized, 33 swapped, 266 nets routed with the rest held:
+  7 markers after try 1 (1,191 s), 0 after try 2 (14 nets released, 155 s). Extracted: setup
+  -12.5 ps (TNS -61.8 ps) at SS, hold +3.5 ps at FF; the estimate was 17.6 ps too kind, as in
+  kit-6 (28 ps).
+- Third post-route pass: one round, +12.9 ps estimated at SS, no slew or capacitance miss; 4 cells
+  added, 20 resized, 44 swapped, 78 nets routed with the rest held: 3 markers after try 1 (695 s),
+  0 after try 2 (6 nets released, 113 s). Extracted: setup +13.0 ps at SS, hold +26.6 ps at SS
+  and +7.3 ps at FF (kit-7 on rebuild-1's database: +6.4 ps and +6.5 ps after its fix stage).
+- The fix stage's first check had started (20:43) when the session ended; the fix stage, fill,
+  GDS, the ECO's sign-off and its own scripts did not run on this database.

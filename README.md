@@ -36,7 +36,10 @@ machine) gave a frozen database that differs from rebuild-1's from its global ro
 held-net route had not seen. The frozen flow now runs the ECO's check and repair rounds after
 that stage (commit c0cfddb, `doc/plan.rst`); on rebuild-2's build folder they routed the marker's
 nets again and the sign-off then gave **SIGNOFF PASS slrx: 30 passed** (setup +2.6 ps at SS, hold
-+6.8 ps at FF), by hand rather than by one `make signoff`.
++6.8 ps at FF), by hand rather than by one `make signoff`. The kit-update ECO on that database
+(trial kit-9, `runs/rebuild2.rst`) reached the end of its third post-route pass (setup +13.0 ps at
+SS and hold +7.3 ps at FF extracted with the raised rules) and was stopped with the session before
+its fix stage and sign-off.
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
