@@ -195,10 +195,11 @@ are marked so.
      - Each such instance is re-expressed with allowed cells (a non-inverting AO or OA
        cell with an inverter, or a NAND or NOR form), and the ECO layout is proved
        equivalent by the sign-off's equivalence check.
-     - ``make check-banned`` on trial kit-7's final netlist: 0 of 58,641 (``runs/eco.rst``);
-       its bad case runs in ``make check-targets-bad``. ECO sign-off of kit-7
-       (``signoff run signoff/slrx_eco.toml``, SIGNOFF PASS): equiv passes (6 of 6), the layout
-       proved against the frozen synthesized netlist.
+     - ``make check-banned`` on release-1's ECO netlist: 0 of 58,647 (``runs/release1.rst``;
+       trial kit-7: 0 of 58,641, ``runs/eco.rst``); its bad case runs in ``make
+       check-targets-bad``. ECO sign-offs of release-1 and kit-7 (``signoff run
+       signoff/slrx_eco.toml``, SIGNOFF PASS): equiv passes (6 of 6), the layout proved against
+       the frozen synthesized netlist.
    * - R15
      - Timing the frozen database at the raised wire capacitance alone misses the cost of
        the replacements: they load their drivers with 2 to 2.5 times the input
@@ -208,8 +209,9 @@ are marked so.
        planned replacement before it extracts with the raised rules, and the frozen
        design is closed with those setup and hold margins where they come cheaply.
      - margin study ``make kit-margin`` (run kit-1, ``runs/kit_margin.rst``); kit-6's first
-       repair started from the replacements and the raised rules together (-78.0 ps at SS);
-       ECO sign-off of kit-7: slack 42 of 42 and electrical 13 of 13 passed at the raised rules (``runs/eco.rst``)
+       repair started from the replacements and the raised rules together (-78.0 ps at SS),
+       as did release-1's (-78.2 ps); ECO sign-offs of kit-7 and release-1: slack 42 of 42 and
+       electrical 13 of 13 passed at the raised rules (``runs/eco.rst``, ``runs/release1.rst``)
    * - R16
      - The final database has every empty site filled, so no widened replacement can be
        legalized, and counting fill and taps as instances moves the 10% change limit
@@ -218,7 +220,9 @@ are marked so.
      - The ECO removes fill first and fills again after routing. Fill and taps are left
        out of the changed count and of its denominator, both taken against the frozen
        final netlist.
-     - ``make check-changes`` on trial kit-7's final database: 0.41% (235 of 57,544: 111 resized, 124 added), limit under 10%; macros and special wiring as frozen, fill and taps left out;
+     - ``make check-changes`` on release-1's ECO final database: 0.42% (239 of 57,543: 108
+       resized, 131 added; kit-7: 0.41%), limit under 10%; macros and special wiring as frozen,
+       fill and taps left out;
        its bad case, ``make check-changes-bad``, runs in CI
    * - R17
      - The clock-pin slew at TT rises with the wire capacitance, and a frozen clock tree
@@ -226,7 +230,7 @@ are marked so.
      - serious
      - Closure keeps every clock pin at or below about 55 ps at TT. The ECO may repair
        leaves within its 10% and then drops the clock tree from the frozen keep.
-     - ECO sign-off of kit-7, clocks: 22 of 22 passed, clock-pin slew at TT included (the tree was left as frozen and
+     - ECO sign-offs of kit-7 and release-1, clocks: 22 of 22 passed, clock-pin slew at TT included (the tree was left as frozen and
        ``clock_tree`` stays in the frozen keep)
    * - R18
      - An ECO sign-off whose synthesized netlist is the ECO's own netlist compares the
@@ -234,7 +238,7 @@ are marked so.
      - serious
      - ``synth`` of the ECO configuration stays the frozen flow's synthesized netlist,
        which the frozen sign-off proved against the RTL.
-     - ECO sign-off of kit-7: equiv passes with ``synth`` at the frozen flow's netlist
+     - ECO sign-offs of kit-7 and release-1: equiv passes with ``synth`` at the frozen flow's netlist
    * - R19
      - A stage or report that reads the layer RC script, the extraction rules or the
        don't-use list from a fixed kit path times the ECO at the old capacitance and may
@@ -245,4 +249,5 @@ are marked so.
        installed kit and which every own stage and ``make report`` read.
      - kit-7: the fix stage's last extraction gave +6.4 ps of setup at SS and +6.5 ps of
        hold at FF; the ECO sign-off at the same extraction rules gave +6.35 ps and +6.46 ps and
-       passed slack (42 of 42)
+       passed slack (42 of 42); release-1: the fix stage's extraction gave +12.0 ps and +5.7 ps,
+       the ECO sign-off +12.0 ps and +5.68 ps, slack 42 of 42

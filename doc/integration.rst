@@ -174,56 +174,57 @@ capacitance).
 What the kit update changed at the ports
 ========================================
 
-From ``ports.txt`` of the frozen design's hand-off views (``make handoff`` on rebuild-1's final
-database, at commit 5be3ab5) and of the ECO's (``make handoff-eco`` on trial kit-7's final
-database, raised extraction rules, at 255f397), from the models at an output load of 5 fF. Times
-in ps, pin capacitance in fF; setup and hold are the models' constraints at the port, clock to
-output is the range over the group. Both files list every group at SS, TT and FF; the groups
-that moved most are below. The ECO database behind these views passed its sign-off (kit-7,
-SIGNOFF PASS slrx_eco); kit-6's views, built before its fix stage, differed from them by at most
-0.7 ps in any figure of ``ports.txt``.
+From ``ports.txt`` of the hand-off views of release 1.0 (run release-1, ``runs/release1.rst``):
+``make handoff`` on its frozen final database and ``make handoff-eco`` on its ECO final
+database (raised extraction rules), both at 1291b53 after its ``make signoff``, each ending
+``PASS handoff: 11 views``. Figures come from the models at an output load of 5 fF. Times in ps,
+pin capacitance in fF; setup and hold are the models' constraints at the port, clock to output is
+the range over the group. Both files list every group at SS, TT and FF; the groups that moved
+most are below. The frozen views give the same figures in this table as rebuild-1's did (at
+5be3ab5); the ECO's differ from trial kit-7's (at 255f397) by at most 3.5 ps and 0.33 fF here.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - frozen (rebuild-1)
-     - ECO (kit-7)
+     - frozen (release-1)
+     - ECO (release-1)
    * - clk_core insertion delay, SS / FF
      - 233.3-369.0 / 143.9-226.6
-     - 238.8-379.1 / 147.2-233.7
+     - 238.2-377.9 / 146.8-233.5
    * - clk_dec insertion delay, SS
      - 152.2-194.9
-     - 153.5-195.4
+     - 153.4-195.5
    * - clk_reg insertion delay, SS
      - 112.2-136.1
      - 112.5-137.2
    * - ``eg_desc_tdata`` clock to output, SS / FF
      - 409.2-649.0 / 240.9-352.7
-     - 416.6-661.2 / 245.8-359.9
+     - 415.9-657.7 / 245.5-358.1
    * - ``eg_tdata`` clock to output, SS
      - 481.9-512.3
-     - 488.5-523.3
+     - 487.5-522.8
    * - ``eg_tready`` setup / hold, SS
      - 233.4 / 149.9
-     - 264.5 / 149.4
+     - 262.5 / 149.3
    * - ``eg_desc_tready`` setup / hold, SS
      - 245.9 / 188.7
-     - 269.5 / 200.3
+     - 267.9 / 202.9
    * - ``in_tvalid`` setup / hold, SS
      - 494.5 / 5.2
-     - 465.2 / 7.1
+     - 464.6 / 8.6
    * - ``in_tdata`` setup / hold, SS; pin capacitance
      - 63.7 / 93.5; 7.50
-     - 63.7 / 94.8; 8.30
+     - 63.5 / 95.9; 8.15
    * - ``scan_out`` (clk_core) clock to output, SS; pin capacitance
      - 399.8-450.2; 29.61
-     - 407.7-462.0; 31.97
+     - 408.2-463.5; 31.64
 
-The raised wire capacitance lengthens the clock tree (up to 10 ps more clk_core insertion at
-SS) and the output paths (up to 12 ps more clock to output), and raises every input's pin
-capacitance by 2 to 18%, since the port nets' wires count into it. The egress ready inputs need
-up to 31 ps more setup. Hold at the ports moved by under 12 ps. No port, clock or pin position
+The raised wire capacitance lengthens the clock tree (up to 9 ps more clk_core insertion at
+SS) and the output paths (up to 13 ps more clock to output, on ``scan_out``), and raises every
+input's pin capacitance by 2 to 16%, since the port nets' wires count into it. The egress ready
+inputs need up to 29 ps more setup, and ``in_tvalid`` 30 ps less. Hold at the ports moved by
+at most 14.2 ps (``eg_desc_tready`` at SS, a larger hold time). No port, clock or pin position
 changed: the ECO's sign-off keeps pins, pin order and outline as frozen.
 
 Resets
@@ -260,7 +261,7 @@ are on the south edge, which the macro row covers. The supply pins are the M9 st
 Test
 ====
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 740 or 741 flops each.
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 742 or 743 flops each.
 Every scan flop inverts, so a chain of odd length inverts the pattern. Chain 0 ends on a
 ``clk_dec`` flop and chain 15 on a ``clk_reg`` flop; the other ends are on ``clk_core``.
 ``constraints/shift.sdc`` holds the shift-mode constraints.

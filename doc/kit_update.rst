@@ -28,15 +28,15 @@ Banned instances
 The frozen design keeps the one-third drives, since the die is priced by area, and holds no
 SLVT scan flop, which the flow's don't-use list already bars. ``scripts/count_banned.tcl``
 counts them in a netlist (``make check-banned`` on the ECO's final netlist; the same script on
-rebuild-1's final netlist for the frozen design); ``runs/kit_margin.rst`` has the count by
+release-1's frozen final netlist for the frozen design); ``runs/kit_margin.rst`` has the count by
 function for route-3.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - before the update (rebuild-1's final netlist)
-     - after the ECO (kit-7's final netlist)
+     - before the update (release-1's frozen final netlist)
+     - after the ECO (release-1's ECO netlist)
    * - one-third drives, RVT
      - 17,118
      - 0
@@ -50,15 +50,15 @@ function for route-3.
      - 0
      - 0
    * - all banned, of the instances in the netlist
-     - 18,935 of 57,536
-     - 0 of 58,641
+     - 18,935 of 57,535
+     - 0 of 58,647
 
 Twelve functions take the next drive of the same function. The other eighteen (A2O1A1I,
 AOI32, AOI33, AOI222, AOI311, AOI321, AOI331, AOI332, AOI333, their OAI twins, OAI222 and
 OAI322) have no other drive and are re-expressed with two allowed cells: 981 instances in
-rebuild-1's database. ``eco/replace_banned.tcl`` makes both kinds of replacement, and the ECO's
-sign-off proves the result against the frozen synthesized netlist by equivalence. In kit-6 the
-replacements needed 25,097 more sites (365.9 um2).
+release-1's frozen database, as in rebuild-1's. ``eco/replace_banned.tcl`` makes both kinds of replacement, and the ECO's
+sign-off proves the result against the frozen synthesized netlist by equivalence. In release-1
+(and kit-6) the replacements needed 25,097 more sites (365.9 um2).
 
 The ECO
 =======
@@ -87,45 +87,47 @@ list:
 Timing before and after
 =======================
 
-Functional mode unless named. "Before" is rebuild-1 on the installed kit, from its whole
-sign-off (``runs/rebuild1.rst``); "update applied, no repair" is the same database with the
-replacements in and the raised rules, at the start of kit-6's first repair (the stage's own
-OpenRCX timing); "after" is trial kit-7's final database (``runs/eco.rst``): its sign-off at the
-raised extraction rules, ``make signoff-eco SIGNOFF_FLAGS="--record -j 8"`` at 255f397 (SIGNOFF
-PASS; slack 42 of 42, electrical 13 of 13, clocks 22 of 22), and the fix stage's own OpenRCX
-timing for the SS figures.
+Functional mode unless named. "Before" is release-1's frozen design on the installed kit, from
+its whole sign-off (``runs/release1.rst``, ``signoff run signoff/slrx.toml --record -j 8`` in
+``make signoff`` at 1291b53); "update applied, no repair" is the same database with the
+replacements in and the raised rules, at the start of release-1's first ECO repair (the stage's
+own OpenRCX timing); "after" is release-1's ECO final database: its sign-off at the raised
+extraction rules (``signoff run signoff/slrx_eco.toml --record -j 8`` in the same make run,
+SIGNOFF PASS; slack 42 of 42, electrical 13 of 13, clocks 22 of 22), and ``make eco-kit-report``
+for the SS hold figure. Kit-6 and kit-7 on rebuild-1's database gave -78.0 ps at the start and
++6.35 ps of setup after the ECO (``runs/eco.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before the update (rebuild-1)
-     - update applied, no repair (kit-6 start)
-     - after the ECO (kit-7)
+     - before the update (release-1, frozen)
+     - update applied, no repair (release-1, ECO start)
+     - after the ECO (release-1, ECO)
    * - setup WNS / TNS at SS
-     - +25.4 / 0 ps
-     - -78.0 / -992.8 ps
-     - +6.4 ps / 0 (sign-off worst over the corners: +6.35 ps)
+     - +25.2 / 0 ps
+     - -78.2 / -995.0 ps
+     - +12.0 ps / 0 (sign-off worst over the corners)
    * - hold WNS at SS / FF
      - +29.4 / +8.3 ps
      - +30.3 / +6.9 ps
-     - +25.4 / +6.5 ps (sign-off worst: +6.46 ps)
+     - +25.5 / +5.7 ps (sign-off worst: +5.68 ps at FF)
    * - shift-mode hold, SS / TT / FF
-     - met at each
+     - +24.4 / +19.1 / +8.3 ps
      - not timed
-     - met at each (sign-off slack)
+     - +25.5 / +18.3 / +5.7 ps (sign-off slack)
    * - signal slew and capacitance misses
      - none
      - 155 pins or nets at SS or FF
      - none (sign-off electrical)
    * - clock-pin slew at TT (limit 60 ps)
-     - met
+     - met (42.3 ps)
      - not timed
-     - met (sign-off clocks); the tree was left as frozen
+     - met (50.4 ps, sign-off clocks); the tree was left as frozen
    * - changed instances against the frozen database, replacements left out
      -
      -
-     - 0.41% (235 of 57,544: 111 resized, 124 added), limit under 10%; macros and special wiring as frozen
+     - 0.42% (239 of 57,543: 108 resized, 131 added), limit under 10%; macros and special wiring as frozen
 
 The margin study on route-3 (run kit-1, ``runs/kit_margin.rst``) gives the cost by kind: the
 capacitance raise alone costs 55.6 ps of setup at SS and shows no hold miss; the replacements'
@@ -149,6 +151,11 @@ sign-off gives **SIGNOFF PASS slrx_eco: 29 passed** (255f397), among them frozen
 order, outline, clock tree), equiv against the frozen synthesized netlist, routing, lvs, drc,
 slack, electrical and clocks.
 Trial kit-8 repeated the whole ECO by one make command from rebuild-1's final database at 2bc563c,
-and its final DEF and netlist were byte-identical to kit-7's (``runs/eco.rst``). The ECO's release
-bars have no result yet, and release 1.0 is not made: both designs are still to be rebuilt and
-signed off by one ``make signoff`` from a clean checkout.
+and its final DEF and netlist were byte-identical to kit-7's (``runs/eco.rst``).
+
+Release 1.0 (run release-1, ``runs/release1.rst``) rebuilt the frozen design and the ECO from a
+clean checkout of 1291b53 in one ``make signoff``: the ECO's sign-off gives **SIGNOFF PASS
+slrx_eco: 29 passed** at the raised rules, every own script of the ECO passes, and ``signoff run
+signoff/slrx_eco.toml --release`` on the same database gives **SIGNOFF PASS slrx_eco: 30 passed**. Its fix stage
+kept one corner-spacing marker of the router's own check after two rounds, which the sign-off's
+routing check does not report (README, open items).

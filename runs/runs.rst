@@ -190,6 +190,28 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0 router markers; routing, drc and lvs pass
      - 8,248 um2 of cells, 31,175.5 um2 die
 
+   * - release-1, frozen design
+     - 1291b53
+     - ``make signoff`` from a clean checkout, every stage rebuilt, check rounds in the frozen
+       flow: SIGNOFF PASS (29 passed); ``--release``: SIGNOFF PASS (30 passed)
+     - +25.2
+     - 0
+     - +29.4 slow, +8.3 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,248 um2 of cells, 31,175.5 um2 die
+
+   * - release-1, kit-update ECO
+     - 1291b53
+     - the same ``make signoff``, its ECO on the release's frozen database: SIGNOFF PASS slrx_eco
+       (29 passed) at the raised rules
+     - +12.0
+     - 0
+     - +25.5 slow, +5.7 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass; 1 marker of the fix stage's own check kept
+     - 8,635 um2 of cells, 31,175.5 um2 die
+
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
 
@@ -223,6 +245,12 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - rebuild-2 with check rounds
      - 272.6 / 313.3 / 363.5
      - 90.9
+   * - release-1, frozen design
+     - 270.3 / 314.9 / 368.2
+     - 97.9
+   * - release-1, kit-update ECO, raised rules
+     - 277.2 / 323.8 / 379.4
+     - 102.2
 
 Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
 parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
@@ -237,11 +265,13 @@ The records of the runs that decided something are ``synthesis.rst``,
 ``placement.rst``, ``route.rst``, ``route2.rst``, ``route3.rst``, ``route4.rst`` and ``route6.rst``, and
 ``kit_margin.rst`` for the kit update's margin study, and ``rebuild1.rst`` for the frozen design
 rebuilt from a clean checkout by ``make signoff``, and ``rebuild2.rst`` for the second such
-rebuild, on another machine, and the check rounds that it led to. ``slrx_place.png`` is the layout of run
+rebuild, on another machine, and the check rounds that it led to. ``release1.rst`` is the release run release-1: both designs from a clean checkout by one
+``make signoff``, then both ``--release`` runs. ``slrx_place.png`` is the layout of run
 place-3, ``slrx_route2.png``, ``slrx_route3.png`` and ``slrx_route4.png`` those of runs
 route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its ECO, and
-``slrx_rebuild1.png`` that of rebuild-1. The
+``slrx_rebuild1.png`` that of rebuild-1, ``slrx_release1.png`` and ``slrx_release1_eco.png``
+those of release-1's frozen design and ECO. The
 post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5, kit-6 and kit-7 and the
 release-bar run on route-6 are in ``eco.rst``, with trial kit-8 (the whole ECO again by one make
 command at 2bc563c, final DEF and netlist byte-identical to kit-7's), and ``slrx_kit6.png`` is kit-6's final layout (kit-7's is the
-same picture); ``signoff.csv`` holds the figures of rebuild-1's sign-off and kit-7's ECO sign-off.
+same picture); ``signoff.csv`` holds the figures of release-1's two sign-offs.

@@ -3,33 +3,33 @@ slrx,bench_keystream_cycles_per_block,21
 slrx,bench_lookup_interval_cycles,4
 slrx,bench_lookup_latency_cycles,3
 slrx,bench_payload_cycles_per_beat,1
-slrx,cell_area_um2,8248.53
+slrx,cell_area_um2,8248.1
 slrx,core_area_um2,29628.4
 slrx,die_area_um2,31175.5
 slrx,excepted_endpoints,848
 slrx,exceptions,22
-slrx,hold_slack_ns,0.008268
+slrx,hold_slack_ns,0.008279
 slrx,max_delays_ns,1.16257
 slrx,period_ns,1.16257
 slrx,power_mw,44.9716
-slrx,setup_slack_ns,0.02544
+slrx,setup_slack_ns,0.025196
 slrx,synth_cells,50397
 slrx,timed_endpoints,50664
-slrx,wire_length_um,412606
+slrx,wire_length_um,412602
 slrx_eco,bench_keystream_cycles_per_block,21
 slrx_eco,bench_lookup_interval_cycles,4
 slrx_eco,bench_lookup_latency_cycles,3
 slrx_eco,bench_payload_cycles_per_beat,1
-slrx_eco,cell_area_um2,8634.55
+slrx_eco,cell_area_um2,8634.54
 slrx_eco,core_area_um2,29628.4
 slrx_eco,die_area_um2,31175.5
 slrx_eco,excepted_endpoints,848
 slrx_eco,exceptions,22
-slrx_eco,hold_slack_ns,0.00646
+slrx_eco,hold_slack_ns,0.005675
 slrx_eco,max_delays_ns,1.16257
 slrx_eco,period_ns,1.16257
-slrx_eco,power_mw,45.3956
-slrx_eco,setup_slack_ns,0.006352
+slrx_eco,power_mw,45.3952
+slrx_eco,setup_slack_ns,0.012009
 slrx_eco,synth_cells,50397
 slrx_eco,timed_endpoints,50664
-slrx_eco,wire_length_um,417881
+slrx_eco,wire_length_um,417653
