@@ -18,6 +18,22 @@ $(BUILD)/5_eco_repair.odb: $(BUILD)/5_route.spef flow/eco.tcl constraints/func.s
 $(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb flow/eco_route.tcl constraints/func.sdc
 	$(call stage,flow/eco_route.tcl)
 
+# A second pass on the first's routed database, at its extraction, as on the kit update (eco/kit_post.tcl),
+# with the setup margin of the kit update's third pass: in run rel11-b the first pass estimated
+# +11.4 ps at SS and extraction after its route gave -14.0 ps. The pass changes nothing where the
+# first met timing and the electrical limits.
+$(BUILD)/5_post_repair.odb $(BUILD)/5_post.odb: private export ECO_OUTPUT = $(BUILD)/5_post.odb
+$(BUILD)/5_post_repair.odb: private export ECO_INPUT = $(BUILD)/5_eco.odb
+$(BUILD)/5_post_repair.odb: private export ECO_SPEF = $(BUILD)/5_eco.spef
+$(BUILD)/5_post_repair.odb: private export KIT_SETUP_MARGIN = 25
+$(BUILD)/5_post_repair.odb: $(BUILD)/5_eco.odb eco/kit_post.tcl flow/eco.tcl constraints/func.sdc
+	mkdir -p $(BUILD)/logs
+	( time $(OPENROAD) eco/kit_post.tcl ) 2>&1 | tee $(BUILD)/logs/eco_post.log; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/5_post.odb: $(BUILD)/5_post_repair.odb flow/eco_route.tcl eco/kit_post_route.sh eco/kit_release.tcl \
+		constraints/func.sdc
+	mkdir -p $(BUILD)/logs
+	bash eco/kit_post_route.sh
+
 # Check and repair rounds on the result (eco/kit_fix_route.sh, as on the kit update's held-net
 # passes): the router's own check with every net ordinary names markers between a net that the
 # stage routed and another net, which the held-net route did not see against held wiring, and both
@@ -25,11 +41,12 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco_repair.odb flow/eco_route.tcl constraints/fun
 # marker on M2 between a net of the stage and a held net, which the router had reported as 0 markers
 # and the sign-off's routing check found. Without such a marker the stage copies its input.
 $(BUILD)/5_eco_fix.odb: private export ECO_OUTPUT = $(BUILD)/5_eco_fix.odb
-$(BUILD)/5_eco_fix.odb: private export FIX_INPUT = $(BUILD)/5_eco.odb
-$(BUILD)/5_eco_fix.odb: $(BUILD)/5_eco.odb eco/kit_fix_route.sh eco/kit_check.tcl eco/kit_shorts.tcl eco/kit_release.tcl \
+$(BUILD)/5_eco_fix.odb: private export FIX_INPUT = $(BUILD)/5_post.odb
+$(BUILD)/5_eco_fix.odb: $(BUILD)/5_post.odb eco/kit_fix_route.sh eco/kit_check.tcl eco/kit_shorts.tcl eco/kit_release.tcl \
 		flow/eco_route.tcl constraints/func.sdc
 	mkdir -p $(BUILD)/logs
-	FIX_ROUTED="$$(ls $(BUILD)/reports/5_eco_nets.txt $(BUILD)/5_eco_try*.nets 2>/dev/null)" bash eco/kit_fix_route.sh
+	FIX_ROUTED="$$(ls $(BUILD)/reports/5_eco_nets.txt $(BUILD)/reports/5_post_nets.txt \
+		$(BUILD)/5_eco_try*.nets $(BUILD)/5_post_try*.nets 2>/dev/null)" bash eco/kit_fix_route.sh
 
 # extracted timing of the result in a new session, to set beside the stage's own
 eco-report: $(BUILD)/reports/5_eco_timing.log
@@ -54,6 +71,7 @@ $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef $(ECO_KIT)/5_eco_repair.odb $(ECO_KIT
 $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef $(ECO_KIT)/5_eco_repair.odb $(ECO_KIT)/5_eco.odb \
 		$(ECO_KIT)/reports/6_final_timing.log: private override RCX_RULES := $(KIT_RCX_RULES)
 $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef $(ECO_KIT)/5_eco_repair.odb: private override DONT_USE := $(KIT_DONT_USE)
+$(ECO_KIT)/5_eco_repair.odb $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post2_repair.odb: private export ECO_KEEP_CLOCK_TREE = 1
 
 $(ECO_KIT)/5_kit.odb $(ECO_KIT)/5_kit.spef &: $(ECO_KIT)/6_frozen.odb eco/kit_start.tcl eco/replace_banned.tcl \
 		$(KIT_LAYER_RC) $(KIT_RCX_RULES)

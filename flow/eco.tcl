@@ -137,12 +137,83 @@ proc electrical_misses {} {
 }
 puts "eco $stem start: [electrical_misses] slew and capacitance misses"
 
+set start [clock seconds]
+global_route -start_incremental
+
+proc pin_xy {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        set box [[sta::sta_to_db_port $pin] getBBox]
+    } else {
+        set box [[$iterm getInst] getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# register clock pins over the slew bar
+# Sign-off holds register clock pins to 55 ps at TT. A leaf whose driver stands far from its
+# registers is bound by its wire, whose slew at SS is close to that at TT: in run rel11-b a BUFx12
+# 25 um from its nine registers gave 69.6 ps at SS and 64.7 ps at TT. Pins over 50 ps at SS go
+# behind a new buffer at their centre, before the repairs, which then see the new clock arrivals.
+# The slews are those of the last timing update.
+proc register_clock_slews {limit} {
+    set over {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [sta::find_pin [$inst getName]/CLK]
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            dict lappend over [[$iterm getNet] getName] [list $pin $slew]
+        }
+    }
+    return $over
+}
+set clock_slew_limit 50.0
+set clock_split 0
+set clock_over [register_clock_slews $clock_slew_limit]
+
+# The kit update's sign-off compares the clock tree with the frozen one, so there it stays.
+if {[info exists ::env(ECO_KEEP_CLOCK_TREE)]} {
+    puts "eco $stem: [dict size $clock_over] clock nets with register clock pins over $clock_slew_limit ps at SS, tree kept"
+    set clock_over {}
+}
+dict for {net_name pins} $clock_over {
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
+    set loads [lmap pin $pins {lindex $pin 0}]
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+        lassign [pin_xy $load] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {$sx / [llength $loads] / $dbu}]
+    set y [expr {$sy / [llength $loads] / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -location [list $x $y] -buffer_name eco_clock_$clock_split -net_name eco_clock_net_$clock_split
+    puts [format "eco %s: clock net %s, %d register clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um" \
+        $stem $net_name [llength $loads] $worst $clock_split $x $y]
+    incr clock_split
+}
+if {$clock_split} {
+    puts "eco $stem: [annotate] nets estimated after $clock_split clock leaf splits"
+    report_slack "$stem after clock leaf splits, extracted where unchanged"
+    set left [register_clock_slews $clock_slew_limit]
+    puts "eco $stem: [dict size $left] clock nets with register clock pins over $clock_slew_limit ps at SS left"
+}
+
 # repairs, until timing and the electrical limits are met or a round gains nothing
 # Run route-6 ended routing with 8 pins up to 14 ps over the 320 ps slew limit at SS and 9 pins
 # 1 ps over at FF, with every slack met, so a round also starts on slew and capacitance misses.
 # The margins are those of the global-route repair (flow/route.tcl).
-set start [clock seconds]
-global_route -start_incremental
 set slack [worst_slack]
 set misses [electrical_misses]
 for {set round 1} {$round <= 3 && ($slack < 0 || $misses > 0)} {incr round} {
@@ -179,15 +250,6 @@ proc slew_violators {} {
         }
     }
     return [lsort -unique $pins]
-}
-proc pin_xy {pin} {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-        set box [[sta::sta_to_db_port $pin] getBBox]
-    } else {
-        set box [[$iterm getInst] getBBox]
-    }
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set split 0
 set split_nets {}
