@@ -92,7 +92,7 @@ $(ECO_KIT)/5_eco.odb: $(ECO_KIT)/5_eco_repair.odb flow/eco_route.tcl eco/kit_rou
 
 # The routed ECO goes through the post-route ECO stage once more, as the frozen flow's routing does:
 # its SPEF at the raised rules comes from the routing session, and the few nets that the repairs
-# change are routed with the others held. Its repairs remove no buffer (eco/kit_post.tcl).
+# change are routed with the others held. Like every pass, it removes no buffer (flow/eco.tcl).
 $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb $(ECO_KIT)/6_final.odb: private override BUILD := $(ECO_KIT)
 $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private override LAYER_RC := $(KIT_LAYER_RC)
 $(ECO_KIT)/5_post_repair.odb $(ECO_KIT)/5_post.odb: private override RCX_RULES := $(KIT_RCX_RULES)

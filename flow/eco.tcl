@@ -218,7 +218,10 @@ set slack [worst_slack]
 set misses [electrical_misses]
 for {set round 1} {$round <= 3 && ($slack < 0 || $misses > 0)} {incr round} {
     repair_design -slew_margin 20 -cap_margin 10
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    # Removing a buffer joins its two nets' global routes, which on a routed database's guides
+    # stopped the kit update's passes with GRT-0703 (trial kit-5, and its first pass on release
+    # 1.1's frozen database), so buffers stay.
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
     # the scan inputs' hold as in shift (see flow/cts.tcl)
     unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
     repair_timing -hold -hold_margin 5 -verbose
