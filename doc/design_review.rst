@@ -282,7 +282,8 @@ the review above (R25 to R31). Runs that do not exist yet are marked so.
      - tree stages of runs rel11-a and rel11-b (``runs/rel11b.rst``): 5 gates on a leaf's
        parent, 3 on a leaf where the parent's driver was far; ``make clock-skew``: the SRAM
        gates' clock pins at 40.0 ps or less at TT; rel11-b's sign-off: hold passes at every
-       SRAM pin (+3.8 ps at FF overall), clocks fails on 9 register pins, not on the gates
+       SRAM pin (+3.8 ps at FF overall), clocks fails on 9 register pins, not on the gates;
+       rel11-c's sign-off passes both (``runs/rel11c.rst``)
    * - R21
      - An enable taken a cycle early from the lookup round gives the sweep's tag read in the
        free slot no edge, so the read data still holds the last lookup's set.
@@ -316,7 +317,10 @@ the review above (R25 to R31). Runs that do not exist yet are marked so.
      - The frozen sign-off's clock-slew bar is 55 ps (``[limits]`` in ``signoff/slrx.toml``),
        and ``make clock-skew`` holds the gates' and the macros' clock pins to 55 ps too.
      - ``make clock-skew-bad``; rel11-b's frozen sign-off, clocks: **fails**, 9 register
-       clock pins over 55 ps at TT, worst 64.69 ps (listed in ``signoff/pending``)
+       clock pins over 55 ps at TT, worst 64.69 ps, two leaves whose drivers stood 25 um from
+       their registers; since then the post-route stage splits register clock pins over 50 ps
+       at SS (``flow/eco.tcl``), and rel11-c's sign-off, clocks: passes, worst 37.5 ps
+       (``runs/rel11c.rst``)
    * - R25
      - The first SRAM gate property compared the gate's enable with the macro's select, which
        are one net in every wrapper, so a gate with its test enable tied off, a latch open

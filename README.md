@@ -52,15 +52,21 @@ selects are high in 16.5% of the workload's cycles on average. The changes so fa
   another as real or as a work-box edge marker, and stop on a real one that stays
   (`eco/kit_check.tcl`, `eco/kit_fix_route.sh`);
 - every tool runs with the C library's SSE2 code paths, and `make signoff` records `lscpu`
-  (`runs/v1_libm.rst`).
+  (`runs/v1_libm.rst`);
+- the post-route stage puts register clock pins over 50 ps at SS behind a BUFx12 at their
+  centre (in the frozen flow only, since the kit update keeps the frozen tree), runs a second
+  pass with a 25 ps setup margin on the first pass's routed database, and no pass removes a
+  buffer (`flow/eco.tcl`, `eco/eco.mk`).
 
-Run rel11-b (`runs/rel11b.rst`) built the frozen design with these changes from an empty build
-folder: **SIGNOFF FAIL slrx: 27 passed; failed: slack, clocks, record.** Power at the workload
-run is **27.47 mW** (goal at most 34.0 mW; release 1.0: 44.97 mW, `runs/power.rst`). Setup misses
-by 14.0 ps at SS at one endpoint (the register port's read mux), 9 register clock pins are over
-the 55 ps bar at TT (worst 64.69 ps), and clk_core's skew is 141.7 ps at SS (1.0: 97.9 ps).
-The record check compares with release 1.0's recorded figures. The scan shift, reset, SLVT,
-utilization and floorplan scripts pass. The kit-update ECO has not been run on 1.1.
+Run rel11-b (`runs/rel11b.rst`) built the frozen design with the RTL and tree changes from an
+empty build folder and missed setup by 14.0 ps at one endpoint, with 9 register clock pins over
+the 55 ps bar at TT (worst 64.69 ps). Run rel11-c (`runs/rel11c.rst`) took rel11-b's routed
+database through the new post-route stage: **SIGNOFF PASS slrx: 29 passed** (`signoff run
+signoff/slrx.toml --record -j 8`), setup +19.7 ps at SS, hold +1.48 ps at FF, worst register
+clock-pin slew 37.5 ps at TT, and **27.47 mW** at the workload run (goal at most 34.0 mW;
+release 1.0: 44.97 mW, `runs/power.rst`). Its figures are now the `slrx` rows of
+`runs/signoff.csv`. The scan shift, reset, SLVT, utilization, floorplan and skew scripts pass.
+The clock tree is still rel11-b's, with 141.7 ps of clk_core skew at SS (1.0: 97.9 ps).
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -108,13 +114,14 @@ extraction rules), or, where a make target is named, from that target in the sam
 
 Release 1.1's figures so far, beside release 1.0's:
 
-| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-b, not signed off) |
+| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-c, signed off) |
 |---|---|---|
 | power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.47 mW |
-| setup at SS, extracted | +25.2 ps | -14.0 ps (one endpoint) |
-| worst register clock-pin slew at TT | 42.3 ps | 64.69 ps (9 pins over 55 ps) |
-| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 304.9 to 446.6 ps, 141.7 ps |
-| clk_core tree buffers and inverters | 1,545 (base-1, tree stage) | 1,693 |
+| setup at SS, extracted | +25.2 ps | +19.7 ps (rel11-b: -14.0 ps) |
+| hold at FF | +8.28 ps | +1.48 ps |
+| worst register clock-pin slew at TT | 42.3 ps | 37.5 ps (rel11-b: 64.69 ps) |
+| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 305.5 to 447.2 ps, 141.7 ps |
+| clk_core tree buffers and inverters | 1,545 (base-1, tree stage) | 1,695 |
 
 The kit-update margin study (`runs/kit_margin.rst`, run kit-1 on route-3's database) shows
 what the update costs before any repair: setup at SS falls by about 56 ps and 240 endpoints
@@ -215,14 +222,13 @@ hand-off views.
   flow now pins the SSE2 versions anyway and records `lscpu` in `make signoff`. What differs
   between machines was not found. Release 1.0 is the databases of release-1; another machine
   may rebuild different ones.
-- **Release 1.1 is not finished.** Run rel11-b's setup miss (-14.0 ps) and clock-pin slew
-  (64.69 ps at TT) stand in `signoff/pending`. The tree stage builds a worse tree for 1.1's
-  netlist than for 1.0's (insertion 305 to 447 ps, skew 141.7 ps at SS, 1,693 tree buffers
+- **Release 1.1 is not finished.** Its frozen design is signed off (rel11-c), but its clock
+  tree is worse than 1.0's (insertion 305 to 447 ps, skew 141.7 ps at SS, 1,695 tree buffers
   against 1,545): gated branches deepened by the long-leaf step arrive late and only early
   branches are balanced. Tree-stage trials on 1.0's placement (`runs/clock_tree.rst`) found
-  settings with 60 ps of skew that did not carry over to 1.1's netlist. The kit-update ECO, the
-  clean `make signoff` rebuild, the `--release` runs and the hand-off views of 1.1 are still to
-  run.
+  settings with 60 ps of skew that did not carry over to 1.1's netlist. Hold at FF is +1.48 ps,
+  taken from +5.5 ps by the check round's reroute. The clean `make signoff` rebuild of 1.1 is
+  still to run.
 - **Kit-update estimates.** Each post-route pass of the ECO estimated its rerouted nets too
   kindly (kit-6: +6.0 ps estimated, -22.0 ps extracted); the third pass aims 25 ps above.
 - **Verification weaknesses** are listed in `doc/verification.rst`.
