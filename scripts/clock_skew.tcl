@@ -236,6 +236,24 @@ foreach clock {clk_core clk_dec clk_reg} {
         puts [format "clock %s: %d tree buffers and inverters, %d clock gates" $clock [llength $::tree_buffers] $gates]
     }
 
+    # register clock pins at the typical corner, reported only, because the sign-off judges them
+    set worst 0.0
+    set worst_pin ""
+    set registers 0
+    dict for {iterm pin} $pins {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        incr registers
+        set vertex [lindex [$pin vertices] 0]
+        foreach rf {rise fall} {
+            set value [string trim [$vertex slew_scenes_string $rf [list $tt_scene] max 0 3]]
+            if {[string is double -strict $value] && $value > $worst} {
+                set worst $value
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    puts [format "clock %s: slew at tt on %d register clock pins at most %.1f ps (%s)" $clock $registers $worst $worst_pin]
+
     foreach corner $corners {
         set sorted [lsort -real -index 0 [dict get $times $corner]]
         lassign [lindex $sorted 0] earliest earliest_pin
