@@ -41,3 +41,15 @@ proc group_centre {sinks} {
     set count [llength $sinks]
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+
+# half-perimeter of the pins' bounding box in um
+proc half_perimeter {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
