@@ -108,10 +108,15 @@ proc parent_net {leaf} {
     return $leaf
 }
 
+# A gate goes on the parent of a leaf, nearest driver first, where that driver is within 60 um and
+# the gate's clock pin then sees at most 50 ps at the slow corner, and on the nearest leaf otherwise.
+# A parent driven from further off is a trunk, whose far end would give the gate a slow edge.
+set reach [expr {60.0 * [$block getDbUnitsPerMicron]}]
 dict for {pin root} $srams {
     lassign [$pin getAvgXY] found pin_x pin_y
     set nearest NULL
     set best 1e12
+    set parents {}
     foreach leaf [clock_leaves $root] {
         lassign [driver_location $leaf] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -119,22 +124,38 @@ dict for {pin root} $srams {
             set best $distance
             set nearest $leaf
         }
-    }
-    # A gate goes on the leaf's parent where that net's driver is near, and on the leaf itself
-    # where the parent is a trunk from far off, whose far end would give the gate a slow edge.
-    set inst [$pin getInst]
-    if {![[$inst getMaster] isBlock]} {
-        set parent [parent_net $nearest]
-        set driver [driver_location $parent]
+        set upper [parent_net $leaf]
+        set driver [driver_location $upper]
+        if {$upper eq $leaf || [llength $driver] != 2} continue
         lassign $driver x y
-        if {$parent ne $nearest && [llength $driver] == 2
-                && abs($x - $pin_x) + abs($y - $pin_y) <= 40.0 * [$block getDbUnitsPerMicron]} {
-            set nearest $parent
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance <= $reach} {
+            dict set parents [$upper getName] $distance
         }
     }
-    $pin connect $nearest
-    puts [format "clock: %s/%s on %s, %.1f um from the nearest leaf's driver" [$inst getName] [[$pin getMTerm] getName] \
-        [$nearest getName] [expr {$best / 1000.0}]]
+    set inst [$pin getInst]
+    set placed 0
+    if {![[$inst getMaster] isBlock]} {
+        foreach {name distance} [lsort -real -stride 2 -index 1 $parents] {
+            $pin connect [$block findNet $name]
+            estimate_parasitics -placement
+            set vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0]
+            set slew [expr {max([$vertex slew_scenes_string rise [list [sta::find_scene slow]] max 0 3],
+                                [$vertex slew_scenes_string fall [list [sta::find_scene slow]] max 0 3])}]
+            if {$slew <= 50.0} {
+                set placed 1
+                puts [format "clock: %s/CLK on %s, %.1f um from its driver, %.1f ps of slew" [$inst getName] $name \
+                    [expr {$distance / 1000.0}] $slew]
+                break
+            }
+            $pin disconnect
+        }
+    }
+    if {!$placed} {
+        $pin connect $nearest
+        puts [format "clock: %s/%s on %s, %.1f um from its driver" [$inst getName] [[$pin getMTerm] getName] \
+            [$nearest getName] [expr {$best / 1000.0}]]
+    }
 }
 
 source flow/clock_leaves.tcl
