@@ -158,6 +158,31 @@ dict for {pin root} $srams {
     }
 }
 
+detailed_placement
+
+# gates far from their branch's first buffer
+# A gate sits among its own registers, and where no site is free there the legalizer puts the
+# branch's first buffer about 19 um away. An ICGx1 driving that wire gives the buffer about 58 ps
+# of slew at SS and 42 ps of delay, so such a gate goes one size up. The tree is legalized first,
+# so that the leaves and the balance see the buffers where they stay.
+set icg2 [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+    set output [$inst findITerm GCLK]
+    lassign [$output getAvgXY] found x y
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) > 5.0 * [$block getDbUnitsPerMicron]} {
+            $inst swapMaster $icg2
+            incr upsized
+            break
+        }
+    }
+}
+puts "clock gates: $upsized ICGx1 to ICGx2, their first buffer over 5 um away"
+
 source flow/clock_leaves.tcl
 
 # Port delays and the gated branches' balance count from the tree's arrivals, so the
