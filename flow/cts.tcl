@@ -56,9 +56,12 @@ foreach inst [$block getInsts] {
 
 # clock trees
 # With two corners loaded the tree builder finds no master for its dummy loads, so it balances without them.
+# The gates' tree is built in clusters of 10 gates within 50 um. The builder's own choice, 4 gates
+# within 172 um, gave clk_core leaf nets of 136 um ahead of the gates with 120 ps of slew at SS.
 set start [clock seconds]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -macro_clustering_size 10 -macro_clustering_max_diameter 50
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # leaves: nets reached from a clock port through tree buffers only, with a register on them
