@@ -102,5 +102,228 @@ Choice
 
 Release 1.1 keeps 1.0's tree settings. Trial d's gains on 1.0's placement did not survive the
 new netlist, and its shallow register tree breaks the way the SRAM gates are hung. The tree
-stage now hangs an SRAM gate on the leaf's parent only where that net's driver is within
-40 um of the gate, and on the leaf itself otherwise.
+stage of run rel11-b hung an SRAM gate on the leaf's parent only where that net's driver was
+within 40 um of the gate, and on the leaf itself otherwise.
+
+Rework on rel11-b's placement
+=============================
+
+The tree stage was reworked on run rel11-b's placed database, which was read and never
+written. Each trial ran ``make cts-trial`` at 4 threads from a copy of the flow files as they
+stood for that trial, in a folder of its own under ``/var/cache/slrx-build/tree/``, and was
+measured with ``scripts/clock_skew.tcl`` on the placement estimate. Trial t0 is the tree stage
+as rel11-b ran it and repeats rel11-b's figures exactly. Figures are for clk_core at SS unless
+noted. No trial was routed, and no sign-off was run.
+
+Where the latency came from
+---------------------------
+
+The tree builder takes the clock gates for macros and gives them a tree of their own, in
+clusters of 4 gates within 172 um by its own choice. Leaf nets of that tree ran over 136 um and
+gave 115 to 123 ps of slew at SS and 67 ps of delay in one stage, so the earliest gate's clock
+pin was at 260 ps. The builder then pads the shallower gated branches with delay buffers ahead of
+their gates and the free registers' tree with five delay buffers at its root (175 ps to its top
+buffer), up to the slowest gated branch. That padding sets the mean.
+
+The late end had three causes. The long-leaf step put 99 buffers below 35 long leaves, so their
+registers came about 30 ps after the rest of their branch (``u_egress.data_entry`` at
+473.6 ps, late arrival). Three SRAM gates (u_bank1, u_link, u_tag) found no leaf parent whose
+driver was within 40 um and hung on a leaf, so their macro clock pins came a gate delay late (448
+to 455 ps). The legalizer put the first buffer of the four ``u_egress.data_entry`` gate clones
+19 um from its ICGx1, which drove that wire with 57 ps of slew at SS.
+
+Changes
+-------
+
+The stage of commit 764dc2e differs from rel11-b's in these steps.
+
+- The gates' tree is built in clusters of 10 gates within 50 um
+  (``-macro_clustering_size 10 -macro_clustering_max_diameter 50``).
+- A leaf over 40 um keeps its depth. Its extra groups of registers get buffers beside the leaf's
+  driver, off the driver's input, and a leaf driver more than 10 um from its registers' centre
+  is moved there (``flow/clock_leaves.tcl``).
+- A late gated branch has its gate moved one level up, past the buffer that drives it, where the
+  new net spans at most 40 um and the gate's clock pin stays at or below 40 ps at SS. Up to three
+  early gates on one net within 10 um share each balance BUFx2 (``flow/clock_balance.tcl``).
+- An SRAM gate goes on the nearest leaf parent whose driver is within 60 um and whose slew at the
+  gate's clock pin stays at or below 50 ps at SS, and on the nearest leaf otherwise.
+- The tree is legalized before the leaves and the balance, and an ICGx1 whose first buffer is
+  then more than 5 um away becomes an ICGx2.
+
+Trials
+------
+
+Register pins are the worst register clock-pin slew at TT. Figures marked with an asterisk fail
+the 55 ps bar of ``scripts/clock_skew.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (folder)
+     - change
+     - tree buffers
+     - insertion min / mean / max (ps)
+     - skew (ps)
+     - gate and macro pins, register pins, TT (ps)
+     - WNS, hold SS / FF after repair (ps)
+   * - t0 (``t0_base``)
+     - rel11-b's tree stage
+     - 1,693
+     - 318.8 / 382.6 / 444.5
+     - 125.7
+     - 40.0, 30.1
+     - +3.3, +9.1 / -2.0
+   * - t1a (``t1a_macro10_50``)
+     - t0, gates' tree 10 within 50 um
+     - 1,671
+     - 301.7 / 354.7 / 445.7
+     - 144.0
+     - 43.9, 30.1
+     - +7.4, +12.2 / +2.3
+   * - t2 (``t2_leaves_advance``)
+     - t0, leaves split beside their driver (30 um), late gates moved where the new driver is
+       within 40 um
+     - 1,709
+     - 325.4 / 378.2 / 449.6
+     - 124.2
+     - 129.5*, 19.0
+     - +6.9, +9.0 / +2.9
+   * - t3a (``t3a_all_macro10_50``)
+     - t2, moves only onto nets within 40 um, SRAM gate on the nearest parent within 40 um,
+       gates' tree 10 within 50 um
+     - 1,681
+     - 308.3 / 351.8 / 423.0
+     - 114.7
+     - 69.6*, 18.9
+     - +4.3, +12.2 / +2.2
+   * - t3b (``t3b_all_macro8_40``)
+     - t3a, gates' tree 8 within 40 um
+     - 1,681
+     - 310.9 / 353.4 / 425.9
+     - 115.0
+     - 64.1*, 19.0
+     - +1.2, +8.5 / +3.2
+   * - t4a (``t4a_all2_macro10_50``)
+     - t3a, moves taken back over 40 ps, SRAM parents within 60 um and 50 ps, each gate's first
+       buffer moved next to it
+     - 1,694
+     - 328.4 / 354.8 / 422.2
+     - 93.8
+     - 44.4, 18.9
+     - +11.4, +8.7 / +1.2
+   * - t4b (``t4b_all2_noargs``)
+     - t4a, the builder's own gate clusters
+     - 1,701
+     - 353.9 / 383.2 / 432.5
+     - 78.7
+     - 44.4, 18.9
+     - +11.4, +9.1 / +2.6
+   * - t5a (``t5a_shared_macro10_50``)
+     - t4a, early gates of a net within 20 um share a BUFx2, leaves split over 40 um
+     - 1,604
+     - 331.0 / 356.5 / 422.2
+     - 91.2
+     - 82.3*, 21.2
+     - +11.4, +8.7 / +2.3
+   * - t5b (``t5b_shared_macro10_50_sink30_50``)
+     - t5a, leaf clusters of 30 within 50 um on every net
+     - 1,604
+     - 300.9 / 375.6 / 451.8
+     - 150.9
+     - 106.8*, 48.2
+     - +7.3, +9.3 / +1.8
+   * - t6a (``t6a_final_macro10_50``)
+     - t5a, at most 3 gates within 10 um per BUFx2, no first-buffer move, ICGx2 after the
+       balance, BUFx12 at the clock ports
+     - 1,622
+     - 301.8 / 351.1 / 408.9
+     - 107.1
+     - 44.4, 21.2
+     - +9.6, +11.7 / +2.9
+   * - t6b (``t6b_noport``)
+     - t6a without the port buffers
+     - 1,622
+     - 302.4 / 351.6 / 409.5
+     - 107.1
+     - 44.4, 21.2
+     - +4.3, +11.7 / +3.2
+   * - t7a (``t7a_final_macro10_50``)
+     - t6b, ICGx2 before the leaves and the balance
+     - 1,631
+     - 329.0 / 353.7 / 420.9
+     - 91.9
+     - 44.4, 21.2
+     - +5.7, +9.5 / -1.5
+   * - t7b (``t7b_final_noargs``)
+     - t7a, the builder's own gate clusters
+     - 1,662
+     - 353.5 / 381.4 / 431.1
+     - 77.6
+     - 44.4, 21.2
+     - +5.8, +9.9 / +2.8
+   * - t8 (``t8_head``)
+     - the committed stage, 764dc2e, as t7a
+     - 1,631
+     - 329.0 / 353.7 / 420.9
+     - 91.9
+     - 44.4, 21.2
+     - +5.7, +9.5 / -1.5
+
+Result
+------
+
+Trial t8 ran the stage of commit 764dc2e and repeated t7a's figures exactly. Against
+rel11-b's stage, the mean insertion delay fell by 29 ps, the maximum by 24 ps and the skew by
+34 ps, with 62 fewer tree buffers. The free registers' late arrivals now span 351.6 to 377.9 ps
+against 372.7 to 433.2 ps, and the hold repair that follows the tree added 648 buffers instead of
+2,445.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core, tree stage on rel11-b's placement
+     - t0 (rel11-b's stage)
+     - t8 (764dc2e)
+   * - tree buffers and inverters
+     - 1,693 (99 leaf, 71 balance)
+     - 1,631 (93 leaf, 75 balance)
+   * - insertion delay min / mean / max at SS (ps)
+     - 318.8 / 382.6 / 444.5
+     - 329.0 / 353.7 / 420.9
+   * - skew at SS / TT / FF (ps)
+     - 125.7 / 84.2 / 61.6
+     - 91.9 / 64.4 / 50.2
+   * - worst gate or macro clock pin at TT (ps)
+     - 40.0 (u_bank0's gate)
+     - 44.4 (u_bank0's gate)
+   * - worst register clock pin at TT (ps)
+     - 30.1
+     - 21.2
+   * - setup WNS at SS, hold at SS / FF after the stage's repair (ps)
+     - +3.3, +9.1 / -2.0
+     - +5.7, +9.5 / -1.5
+   * - clk_dec skew at SS, worst gate pin at TT (ps)
+     - 18.5, 13.9
+     - 28.6, 31.7
+
+What failed and what is left
+----------------------------
+
+Gate moves checked only by the distance to the new driver put gates on trunks (129.5 ps at a
+gate's clock pin in t2, 69.6 ps in t3a), so a move is now taken back on its slew. Moving each
+gate's first buffer next to it (t4a) made matters worse, because the legalizer then pushed seven
+of those buffers 19 to 38 um away, and it was dropped for the ICGx2. One BUFx2 shared by seven
+gates over 26 um gave 82.3 ps (t5a). Leaf clusters of 30 within 50 um (t5b) failed as on 1.1's
+netlist before, with every SRAM gate on a leaf and 150.9 ps of skew. A BUFx12 beside each clock
+port (t6a) gained 0.5 ps at SS and lost 4 ps at TT, and it was dropped.
+
+The mean is still the builder's. It pads the free registers to its slowest gated branch, and the
+late-gate move reaches only the buffer next to a gate, so all of the 29 ps came from the gates'
+clusters (t7b against t7a). Those clusters cost skew as well, 14 ps on clk_core and 10 ps on
+clk_dec, whose gate pins rose to 31.7 ps at TT, because the builder option applies to every
+clock. The minimum insertion delay rose by 10 ps. The SRAM gates of u_link and u_tag still find
+no parent and hang on a leaf, and their macro pins (428.8 and 433.7 ps, late arrival) are among
+the latest. Two pins sit close to the 45 ps aim at TT, u_bank0's gate at 44.4 ps and the
+data_entry gate clones at 43.9 ps. The placement estimate gave rel11-b's tree at most 30.1 ps
+on any register pin where routing gave 64.7 ps, so it says little about the routed slew. No
+trial was routed, so the routed insertion delay, skew and slews of the new stage are unknown.

@@ -220,7 +220,9 @@ hand-off views.
   netlist than for 1.0's (insertion 305 to 447 ps, skew 141.7 ps at SS, 1,693 tree buffers
   against 1,545): gated branches deepened by the long-leaf step arrive late and only early
   branches are balanced. Tree-stage trials on 1.0's placement (`runs/clock_tree.rst`) found
-  settings with 60 ps of skew that did not carry over to 1.1's netlist. The kit-update ECO, the
+  settings with 60 ps of skew that did not carry over to 1.1's netlist. The reworked tree stage
+  gives rel11-b's placement 329 to 421 ps and 91.9 ps of skew at SS with 1,631 tree buffers at
+  the tree stage (`runs/clock_tree.rst`); it has not been routed. The kit-update ECO, the
   clean `make signoff` rebuild, the `--release` runs and the hand-off views of 1.1 are still to
   run.
 - **Kit-update estimates.** Each post-route pass of the ECO estimated its rerouted nets too
