@@ -56,9 +56,12 @@ foreach inst [$block getInsts] {
 
 # clock trees
 # With two corners loaded the tree builder finds no master for its dummy loads, so it balances without them.
+# The gates' tree is built in clusters of 10 gates within 50 um. The builder's own choice, 4 gates
+# within 172 um, gave clk_core leaf nets of 136 um ahead of the gates with 120 ps of slew at SS.
 set start [clock seconds]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -macro_clustering_size 10 -macro_clustering_max_diameter 50
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # leaves: nets reached from a clock port through tree buffers only, with a register on them
@@ -108,10 +111,15 @@ proc parent_net {leaf} {
     return $leaf
 }
 
+# A gate goes on the parent of a leaf, nearest driver first, where that driver is within 60 um and
+# the gate's clock pin then sees at most 50 ps at the slow corner, and on the nearest leaf otherwise.
+# A parent driven from further off is a trunk, whose far end would give the gate a slow edge.
+set reach [expr {60.0 * [$block getDbUnitsPerMicron]}]
 dict for {pin root} $srams {
     lassign [$pin getAvgXY] found pin_x pin_y
     set nearest NULL
     set best 1e12
+    set parents {}
     foreach leaf [clock_leaves $root] {
         lassign [driver_location $leaf] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -119,23 +127,64 @@ dict for {pin root} $srams {
             set best $distance
             set nearest $leaf
         }
-    }
-    # A gate goes on the leaf's parent where that net's driver is near, and on the leaf itself
-    # where the parent is a trunk from far off, whose far end would give the gate a slow edge.
-    set inst [$pin getInst]
-    if {![[$inst getMaster] isBlock]} {
-        set parent [parent_net $nearest]
-        set driver [driver_location $parent]
+        set upper [parent_net $leaf]
+        set driver [driver_location $upper]
+        if {$upper eq $leaf || [llength $driver] != 2} continue
         lassign $driver x y
-        if {$parent ne $nearest && [llength $driver] == 2
-                && abs($x - $pin_x) + abs($y - $pin_y) <= 40.0 * [$block getDbUnitsPerMicron]} {
-            set nearest $parent
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance <= $reach} {
+            dict set parents [$upper getName] $distance
         }
     }
-    $pin connect $nearest
-    puts [format "clock: %s/%s on %s, %.1f um from the nearest leaf's driver" [$inst getName] [[$pin getMTerm] getName] \
-        [$nearest getName] [expr {$best / 1000.0}]]
+    set inst [$pin getInst]
+    set placed 0
+    if {![[$inst getMaster] isBlock]} {
+        foreach {name distance} [lsort -real -stride 2 -index 1 $parents] {
+            $pin connect [$block findNet $name]
+            estimate_parasitics -placement
+            set vertex [lindex [[sta::find_pin "[$inst getName]/CLK"] vertices] 0]
+            set slew [expr {max([$vertex slew_scenes_string rise [list [sta::find_scene slow]] max 0 3],
+                                [$vertex slew_scenes_string fall [list [sta::find_scene slow]] max 0 3])}]
+            if {$slew <= 50.0} {
+                set placed 1
+                puts [format "clock: %s/CLK on %s, %.1f um from its driver, %.1f ps of slew" [$inst getName] $name \
+                    [expr {$distance / 1000.0}] $slew]
+                break
+            }
+            $pin disconnect
+        }
+    }
+    if {!$placed} {
+        $pin connect $nearest
+        puts [format "clock: %s/%s on %s, %.1f um from its driver" [$inst getName] [[$pin getMTerm] getName] \
+            [$nearest getName] [expr {$best / 1000.0}]]
+    }
 }
+
+detailed_placement
+
+# gates far from their branch's first buffer
+# A gate sits among its own registers, and where no site is free there the legalizer puts the
+# branch's first buffer about 19 um away. An ICGx1 driving that wire gives the buffer about 58 ps
+# of slew at SS and 42 ps of delay, so such a gate goes one size up. The tree is legalized first,
+# so that the leaves and the balance see the buffers where they stay.
+set icg2 [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+    set output [$inst findITerm GCLK]
+    lassign [$output getAvgXY] found x y
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {abs($x - $load_x) + abs($y - $load_y) > 5.0 * [$block getDbUnitsPerMicron]} {
+            $inst swapMaster $icg2
+            incr upsized
+            break
+        }
+    }
+}
+puts "clock gates: $upsized ICGx1 to ICGx2, their first buffer over 5 um away"
 
 source flow/clock_leaves.tcl
 

@@ -66,7 +66,8 @@ signoff/slrx.toml --record -j 8`), setup +19.7 ps at SS, hold +1.48 ps at FF, wo
 clock-pin slew 37.5 ps at TT, and **27.47 mW** at the workload run (goal at most 34.0 mW;
 release 1.0: 44.97 mW, `runs/power.rst`). Its figures are now the `slrx` rows of
 `runs/signoff.csv`. The scan shift, reset, SLVT, utilization, floorplan and skew scripts pass.
-The clock tree is still rel11-b's, with 141.7 ps of clk_core skew at SS (1.0: 97.9 ps).
+The clock tree is rel11-b's, with 141.7 ps of clk_core skew at SS (1.0: 97.9 ps); the tree stage
+has been reworked since, see the open items.
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -222,13 +223,16 @@ hand-off views.
   flow now pins the SSE2 versions anyway and records `lscpu` in `make signoff`. What differs
   between machines was not found. Release 1.0 is the databases of release-1; another machine
   may rebuild different ones.
-- **Release 1.1 is not finished.** Its frozen design is signed off (rel11-c), but its clock
-  tree is worse than 1.0's (insertion 305 to 447 ps, skew 141.7 ps at SS, 1,695 tree buffers
-  against 1,545): gated branches deepened by the long-leaf step arrive late and only early
-  branches are balanced. Tree-stage trials on 1.0's placement (`runs/clock_tree.rst`) found
-  settings with 60 ps of skew that did not carry over to 1.1's netlist. Hold at FF is +1.48 ps,
-  taken from +5.5 ps by the check round's reroute. The clean `make signoff` rebuild of 1.1 is
-  still to run.
+- **Release 1.1 is not finished.** Its frozen design is signed off (rel11-c) with the tree
+  stage of 0166353, whose tree is worse than 1.0's (insertion 305 to 447 ps, skew 141.7 ps at
+  SS, 1,695 tree buffers against 1,545): gated branches deepened by the long-leaf step arrived
+  late and only early branches were balanced. The tree stage has been reworked since (late
+  gates move up the tree, long leaves split beside their driver, the gates' own tree clustered
+  10 within 50 um, `runs/clock_tree.rst`). On rel11-b's placement it gives 329 to 421 ps and
+  91.9 ps of skew at SS with 1,631 tree buffers at the tree stage, but it has not been routed,
+  and clk_dec's skew rose from 18.5 to 28.6 ps with it. Hold at FF in rel11-c is +1.48 ps,
+  taken from +5.5 ps by the check round's reroute. The clean `make signoff` rebuild of 1.1,
+  which would carry the new tree, is still to run.
 - **Kit-update estimates.** Each post-route pass of the ECO estimated its rerouted nets too
   kindly (kit-6: +6.0 ps estimated, -22.0 ps extracted); the third pass aims 25 ps above.
 - **Verification weaknesses** are listed in `doc/verification.rst`.
