@@ -106,6 +106,7 @@ held, and that took 4 ps of hold; no pass repairs after the check rounds.
 
 The clock tree is rel11-b's: 141.7 ps of skew at SS, more insertion delay and more buffers
 than release 1.0's, so part 4 of release 1.1 (a tree with lower insertion delay and fewer
-buffers) is not met by this run. No file that the build reads up to detailed routing has
-changed since rel11-b's commits, so a clean checkout should rebuild the same routed database on
-this machine, but no clean ``make signoff`` of release 1.1 has been run.
+buffers) is not met by this run. At 34b5699 no file that the build reads up to detailed
+routing had changed since rel11-b's commits, so a clean checkout of 34b5699 should rebuild the
+same routed database on this machine; no clean ``make signoff`` of it has been run. The
+reworked tree stage merged at 4a13740 (``runs/clock_tree.rst``) changes that from the tree on.
