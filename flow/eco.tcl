@@ -214,14 +214,17 @@ if {$clock_split} {
 # Run route-6 ended routing with 8 pins up to 14 ps over the 320 ps slew limit at SS and 9 pins
 # 1 ps over at FF, with every slack met, so a round also starts on slew and capacitance misses.
 # The margins are those of the global-route repair (flow/route.tcl).
-# A pass with a raised setup margin (eco/kit_post.tcl) also repeats its rounds until the slack
-# with unchanged nets extracted reaches 10 ps: the kit update's third pass on release 1.1's
+# A pass with a raised setup margin (eco/kit_post.tcl) also repeats its rounds until the setup
+# slack with unchanged nets extracted reaches 10 ps: the kit update's third pass on release 1.1's
 # frozen database estimated +25.3 ps, read +1.4 ps with unchanged nets extracted, stopped, and
 # gave -2.5 ps once routed.
 set setup_target [expr {[info exists ::env(KIT_SETUP_MARGIN)] ? 10.0 : 0.0}]
 set slack [worst_slack]
 set misses [electrical_misses]
-for {set round 1} {$round <= 3 && ($slack < $setup_target || $misses > 0)} {incr round} {
+proc setup_slack {} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
+for {set round 1} {$round <= 3 && ($slack < 0 || [setup_slack] < $setup_target || $misses > 0)} {incr round} {
     repair_design -slew_margin 20 -cap_margin 10
     # Removing a buffer joins its two nets' global routes, which on a routed database's guides
     # stopped the kit update's passes with GRT-0703 (trial kit-5, and its first pass on release

@@ -91,6 +91,12 @@ kit-update ECO's first stages and took about 25 minutes.
      - not kept (its sign-off folder was reused)
      - 412,602 um, 8,248.1 um2
 
+``signoff run signoff/slrx.toml --release -j 4 --out build/signoff/slrx_release`` on the same
+database, beside the kit-update ECO's post-route passes, gave **SIGNOFF PASS slrx: 30 passed**
+(not applicable: frozen, antenna, levels, faults), record 19 of 19 within its bounds. A first
+``--release`` run beside the ECO's whole-die route was stopped at its routing check with 5 GB of
+memory left.
+
 The own scripts of ``make signoff`` all passed on the final database: ``make check-scan`` 16 of
 16 chains (742 or 743 cycles), ``make check-reset-x`` control outputs known after each of the
 four resets, ``make check-targets`` SLVT 10.42% and utilization 56.23% at floorplan and 63.37%
