@@ -227,6 +227,69 @@ inputs need up to 29 ps more setup, and ``in_tvalid`` 30 ps less. Hold at the po
 at most 14.2 ps (``eg_desc_tready`` at SS, a larger hold time). No port, clock or pin position
 changed: the ECO's sign-off keeps pins, pin order and outline as frozen.
 
+Release 1.1 at the ports
+========================
+
+From ``ports.txt`` of the hand-off views of run rel11-c (``runs/rel11c.rst``): ``make handoff``
+on its frozen final database and ``make handoff-eco`` on its kit-update ECO, each ending ``PASS
+handoff: 11 views``. Figures as in the table above (ps, fF, 5 fF output load).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen (release-1)
+     - frozen (rel11-c)
+     - ECO (rel11-c)
+   * - clk_core insertion delay, SS / FF
+     - 233.3-369.0 / 143.9-226.6
+     - 268.1-462.5 / 175.3-265.8
+     - 278.0-474.1 / 182.1-272.5
+   * - clk_dec insertion delay, SS
+     - 152.2-194.9
+     - 154.3-195.0
+     - 155.7-195.9
+   * - clk_reg insertion delay, SS
+     - 112.2-136.1
+     - 111.7-136.0
+     - 112.1-136.9
+   * - ``eg_desc_tdata`` clock to output, SS / FF
+     - 409.2-649.0 / 240.9-352.7
+     - 479.7-586.8 / 285.0-328.4
+     - 490.8-600.3 / 291.9-335.9
+   * - ``eg_tdata`` clock to output, SS
+     - 481.9-512.3
+     - 525.4-550.9
+     - 536.7-565.4
+   * - ``eg_tready`` setup / hold, SS
+     - 233.4 / 149.9
+     - 145.9 / 232.7
+     - 158.5 / 250.4
+   * - ``eg_desc_tready`` setup / hold, SS
+     - 245.9 / 188.7
+     - 194.6 / 263.0
+     - 193.1 / 267.5
+   * - ``in_tvalid`` setup / hold, SS
+     - 494.5 / 5.2
+     - 419.5 / 50.2
+     - 456.9 / 57.5
+   * - ``in_tdata`` setup / hold, SS; pin capacitance
+     - 63.7 / 93.5; 7.50
+     - 70.7 / 93.0; 7.50
+     - 69.6 / 94.4; 8.59
+   * - ``scan_out`` (clk_core) clock to output, SS; pin capacitance
+     - 399.8-450.2; 29.61
+     - 458.2-564.8; 36.21
+     - 465.6-588.7; 35.31
+
+Release 1.1's clk_core tree arrives later (up to 462.5 ps at SS in the frozen views against
+369.0 ps), because the SRAM and register clock gates lengthen the gated branches and the
+free registers' tree is padded to match. ``eg_tdata`` leaves up to 44 ps later and the
+fastest ``eg_desc_tdata`` bit 70 ps later, and the ready inputs need up to 83 ps more hold at
+SS, while their setup falls by as much. A
+chip top built on release 1.0's views must be timed again on 1.1's. The tree stage has been
+reworked since rel11-c (``runs/clock_tree.rst``), so a rebuild will move these figures again.
+
 Resets
 ======
 

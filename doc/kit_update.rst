@@ -159,3 +159,48 @@ slrx_eco: 29 passed** at the raised rules, every own script of the ECO passes, a
 signoff/slrx_eco.toml --release`` on the same database gives **SIGNOFF PASS slrx_eco: 30 passed**. Its fix stage
 kept one corner-spacing marker of the router's own check after two rounds, which the sign-off's
 routing check does not report (README, open items).
+
+Release 1.1
+===========
+
+Run rel11-c (``runs/rel11c.rst``) applied the update to release 1.1's frozen design (SRAM and
+register clock gates, 27.47 mW). It replaced 18,712 banned instances and started from
+-30.8 ps of setup at SS with 105 slew and capacitance misses, against release-1's -78.2 ps and
+155; why the start is nearer closure than release 1.0's was not analysed. The first pass no longer removes buffers (GRT-0703 stopped it once), and the
+third pass repeats its rounds until the setup slack with unchanged nets extracted reaches 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the update (rel11-c, frozen)
+     - update applied, no repair (rel11-c, ECO start)
+     - after the ECO (rel11-c, ECO)
+   * - setup WNS / TNS at SS
+     - +19.7 / 0 ps
+     - -30.8 / -367.5 ps
+     - +11.5 ps / 0 (sign-off worst over the corners)
+   * - hold WNS at SS / FF
+     - +15.4 / +1.5 ps
+     - +14.4 / -0.9 ps
+     - +18.7 / +6.0 ps (sign-off worst: +6.02 ps at FF)
+   * - signal slew and capacitance misses
+     - none
+     - 105 pins or nets at SS or FF
+     - none (sign-off electrical)
+   * - clock-pin slew at TT
+     - 37.5 ps (limit 55 ps)
+     - not timed
+     - 36.2 ps (limit 60 ps); the tree was left as frozen
+   * - power at the workload run (goal at most 34.0 mW)
+     - 27.47 mW
+     -
+     - 27.88 mW
+   * - changed instances against the frozen database, replacements left out
+     -
+     -
+     - 0.39% (224 of 57,764: 107 resized, 117 added), limit under 10%; macros and special wiring as frozen
+
+The ECO's sign-off at the raised rules (``make signoff-eco SIGNOFF_FLAGS="--record -j 8"``)
+gives **SIGNOFF PASS slrx_eco: 29 passed**, and ``make check-banned`` finds 0 banned of 58,889
+instances.

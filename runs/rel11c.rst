@@ -104,6 +104,69 @@ final, ``make check-floorplan``, ``make report`` (+19.7 ps at SS, hold +1.5 ps a
 endpoint below zero) and ``make clock-skew`` (gate and macro clock pins at most 40.0 ps at TT).
 ``make power-table`` gives the same parts as rel11-b (``runs/power.rst``).
 
+Kit-update ECO
+==============
+
+``make eco-kit`` then ran the kit update on rel11-c's frozen final database (``build/slrx/eco``),
+with the post-route stage of the commits above. Its first pass stopped with GRT-0703 after
+``repair_timing`` had removed two buffers, which led to 34b5699 (no pass removes a buffer), and
+its third pass first ended at -2.5 ps routed after stopping at +1.4 ps read with unchanged nets
+extracted, which led to 412c0ba and a86ed39 (a raised-margin pass repeats its rounds until the setup
+slack read that way reaches 10 ps). Each time the stage was run again from its own
+input, the earlier stages' outputs being touched, since the edits change no result of theirs.
+The ECO's scripts are those of a86ed39; its frozen design is rel11-c's, which a clean
+checkout of a86ed39 would not rebuild, because the reworked tree stage is merged there.
+
+.. image:: slrx_rel11c_eco.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - start (``eco/kit_start.tcl``)
+     - 18,712 banned instances replaced, 1,016 of them re-expressed with two cells, 25,503
+       extra sites (371.8 um2); 16,463 instances new, replaced or moved, 31,319 nets to route
+       again
+   * - first pass (``flow/eco.tcl``, frozen tree kept)
+     - start: setup -30.8 ps (TNS -367.5 ps) at SS, hold -0.9 ps at FF, 105 slew and
+       capacitance misses (release-1: -78.2 ps, 155 misses); 28 cells added, 18 resized,
+       6 swaps in place
+   * - whole-die route (``eco/kit_route.sh``)
+     - 28,653 nets lose their wires and keep their guides, 60,032 nets routed to 0 markers in
+       5,576 s (94.5 min); extracted: setup -45.4 ps (TNS -925.3 ps) at SS, hold +6.8 ps at FF
+   * - second pass (``5_post``)
+     - 9 misses at the start; three rounds, -0.4 ps read with unchanged nets extracted;
+       79 cells added, 28 resized, 30 swaps in place; 226 nets routed, 6 markers after try 1
+       (757 s), 0 after try 2 (94 s); extracted: setup -24.5 ps at SS, hold +6.0 ps at FF
+   * - third pass (``5_post2``, 25 ps margin)
+     - +1.4 ps read with unchanged nets extracted after round 1, +21.9 ps after round 2;
+       10 cells added, 17 resized, 25 swaps in place; 76 nets routed, 0 markers (245 s);
+       extracted: **setup +12.5 ps at SS, hold +6.0 ps at FF**
+   * - check rounds
+     - round 1: 819 markers over the die, 4 between a held-pass net and another, 3 of them real
+       (2 shorts, 1 corner spacing), 446 nets routed with the neighbours not held, 0 markers
+       (304 s), then +11.5 ps at SS and hold +6.0 ps at FF; round 2: 816 markers, 2 between
+       such nets, both work-box edge markers, so the stage ended
+
+``make signoff-eco SIGNOFF_FLAGS="--record -j 8"`` (the signoff-eco part of ``make signoff``)
+then ran the ECO's sign-off at the raised rules, **SIGNOFF PASS slrx_eco: 29 passed** (not
+applicable: antenna, rebuilt, levels, faults, record; frozen keeps pins, pin order, outline and
+clock tree), and wrote the ``slrx_eco`` rows of ``runs/signoff.csv``. Setup is +11.5 ps at SS,
+hold +6.02 ps at FF and +18.7 ps at SS, the worst register clock-pin slew 36.2 ps at TT and
+power 27.88 mW at the workload run (goal at most 34.0 mW, release-1's ECO 45.40 mW), with
+425,903 um of wire, 8,695.6 um2 of cells and 64.70% utilization. The own scripts of the same
+make run: ``make check-banned`` 0 banned of 58,889 instances, ``make check-changes`` 224 of
+57,764 frozen instances changed (0.39%: 107 resized, 117 added, none moved or removed; 18,712
+replacements left out), ``make check-scan`` 16 of 16 chains, ``make check-targets`` SLVT 10.45%
+and 64.70% final, ``make power-table`` 27.88 mW in all, ``make eco-kit-report`` +11.5 ps at SS
+and +6.0 ps at FF with no endpoint below zero, and ``make clock-skew`` at the raised rules
+317.1 / 386.7 / 461.0 ps of clk_core insertion delay and 143.9 ps of skew at SS. The make run
+ended with exit status 0.
+
+``make handoff`` (frozen) and ``make handoff-eco`` each gave ``PASS handoff: 11 views``; their
+port figures are in ``doc/integration.rst``.
+
 What is left
 ============
 

@@ -242,6 +242,16 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 8,303 um2 of cells, 31,175.5 um2 die
+   * - rel11-c ECO
+     - a86ed39 (ECO stages); rel11-c's frozen database
+     - kit update to GDS, raised rules: SIGNOFF PASS (29 passed), recorded; power 27.885 mW;
+       0.39% of instances changed
+     - +11.5
+     - 0
+     - +18.7 slow, +6.02 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,696 um2 of cells, 31,175.5 um2 die
 
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
@@ -285,6 +295,9 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - rel11-c
      - 305.5 / 375.4 / 447.2
      - 141.7
+   * - rel11-c, kit-update ECO, raised rules
+     - 317.1 / 386.7 / 461.0
+     - 143.9
    * - release-1, kit-update ECO, raised rules
      - 277.2 / 323.8 / 379.4
      - 102.2
@@ -309,7 +322,7 @@ route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its EC
 ``slrx_rebuild1.png`` that of rebuild-1, ``slrx_release1.png`` and ``slrx_release1_eco.png``
 those of release-1's frozen design and ECO. For release 1.1, ``power.rst`` holds the power by
 part of base-1 (release 1.0 rebuilt) and rel11-b, ``rel11b.rst`` and ``slrx_rel11b.png`` run
-rel11-b, ``rel11c.rst`` and ``slrx_rel11c.png`` run rel11-c, ``clock_tree.rst`` the tree-stage trials, ``v1_libm.rst`` the machine-dependence
+rel11-b, ``rel11c.rst``, ``slrx_rel11c.png`` and ``slrx_rel11c_eco.png`` run rel11-c, ``clock_tree.rst`` the tree-stage trials, ``v1_libm.rst`` the machine-dependence
 experiments and ``v2_check.rst`` the check rounds' marker classes. The
 post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5, kit-6 and kit-7 and the
 release-bar run on route-6 are in ``eco.rst``, with trial kit-8 (the whole ECO again by one make

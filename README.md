@@ -61,13 +61,21 @@ selects are high in 16.5% of the workload's cycles on average. The changes so fa
 Run rel11-b (`runs/rel11b.rst`) built the frozen design with the RTL and tree changes from an
 empty build folder and missed setup by 14.0 ps at one endpoint, with 9 register clock pins over
 the 55 ps bar at TT (worst 64.69 ps). Run rel11-c (`runs/rel11c.rst`) took rel11-b's routed
-database through the new post-route stage: **SIGNOFF PASS slrx: 29 passed** (`signoff run
-signoff/slrx.toml --record -j 8`), setup +19.7 ps at SS, hold +1.48 ps at FF, worst register
-clock-pin slew 37.5 ps at TT, and **27.47 mW** at the workload run (goal at most 34.0 mW;
-release 1.0: 44.97 mW, `runs/power.rst`). Its figures are now the `slrx` rows of
-`runs/signoff.csv`. The scan shift, reset, SLVT, utilization, floorplan and skew scripts pass.
-The clock tree is rel11-b's, with 141.7 ps of clk_core skew at SS (1.0: 97.9 ps); the tree stage
-has been reworked since, see the open items.
+database through the new post-route stage and then through the kit update:
+
+- frozen design: **SIGNOFF PASS slrx: 29 passed** (`signoff run signoff/slrx.toml --record -j
+  8`) and 30 passed with `--release`; setup +19.7 ps at SS, hold +1.48 ps at FF, worst
+  register clock-pin slew 37.5 ps at TT, **27.47 mW** at the workload run;
+- kit-update ECO: **SIGNOFF PASS slrx_eco: 29 passed** (`make signoff-eco SIGNOFF_FLAGS="--record
+  -j 8"`); setup +11.5 ps at SS, hold +6.02 ps at FF, 36.2 ps clock-pin slew, **27.88 mW**,
+  0 banned instances, 0.39% of instances changed.
+
+Both meet the goal of at most 34.0 mW (release 1.0: 44.97 and 45.40 mW), and their figures are
+now the rows of `runs/signoff.csv`; `signoff/pending` is empty. The scan shift, reset, SLVT,
+utilization, floorplan and skew scripts pass on both, and both designs' hand-off views read back
+(`PASS handoff: 11 views`). The clock tree is rel11-b's, with 141.7 ps of clk_core skew at SS
+(1.0: 97.9 ps); the tree stage has been reworked since, see the open items. Release 1.1 is not
+yet named, because its databases do not come from one `make signoff` on a clean checkout.
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -115,14 +123,15 @@ extraction rules), or, where a make target is named, from that target in the sam
 
 Release 1.1's figures so far, beside release 1.0's:
 
-| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-c, signed off) |
-|---|---|---|
-| power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.47 mW |
-| setup at SS, extracted | +25.2 ps | +19.7 ps (rel11-b: -14.0 ps) |
-| hold at FF | +8.28 ps | +1.48 ps |
-| worst register clock-pin slew at TT | 42.3 ps | 37.5 ps (rel11-b: 64.69 ps) |
-| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 305.5 to 447.2 ps, 141.7 ps |
-| clk_core tree buffers and inverters | 1,545 (base-1, tree stage) | 1,695 |
+| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-c, signed off) | release 1.0, ECO (release-1) | release 1.1, ECO (rel11-c, signed off) |
+|---|---|---|---|---|
+| power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.47 mW | 45.40 mW | 27.88 mW |
+| setup at SS, extracted | +25.2 ps | +19.7 ps (rel11-b: -14.0 ps) | +12.0 ps | +11.5 ps |
+| hold at FF | +8.28 ps | +1.48 ps | +5.68 ps | +6.02 ps |
+| worst register clock-pin slew at TT | 42.3 ps | 37.5 ps (rel11-b: 64.69 ps) | 50.4 ps | 36.2 ps |
+| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 305.5 to 447.2 ps, 141.7 ps | 277.2 to 379.4 ps, 102.2 ps | 317.1 to 461.0 ps, 143.9 ps at the raised rules |
+| clk_core tree buffers and inverters | 1,545 (base-1, tree stage) | 1,695 | as frozen | as frozen |
+| changed instances in the ECO | | | 0.42% | 0.39% |
 
 The kit-update margin study (`runs/kit_margin.rst`, run kit-1 on route-3's database) shows
 what the update costs before any repair: setup at SS falls by about 56 ps and 240 endpoints
@@ -223,16 +232,20 @@ hand-off views.
   flow now pins the SSE2 versions anyway and records `lscpu` in `make signoff`. What differs
   between machines was not found. Release 1.0 is the databases of release-1; another machine
   may rebuild different ones.
-- **Release 1.1 is not finished.** Its frozen design is signed off (rel11-c) with the tree
-  stage of 0166353, whose tree is worse than 1.0's (insertion 305 to 447 ps, skew 141.7 ps at
-  SS, 1,695 tree buffers against 1,545): gated branches deepened by the long-leaf step arrived
-  late and only early branches were balanced. The tree stage has been reworked since (late
-  gates move up the tree, long leaves split beside their driver, the gates' own tree clustered
-  10 within 50 um, `runs/clock_tree.rst`). On rel11-b's placement it gives 329 to 421 ps and
-  91.9 ps of skew at SS with 1,631 tree buffers at the tree stage, but it has not been routed,
-  and clk_dec's skew rose from 18.5 to 28.6 ps with it. Hold at FF in rel11-c is +1.48 ps,
-  taken from +5.5 ps by the check round's reroute. The clean `make signoff` rebuild of 1.1,
-  which would carry the new tree, is still to run.
-- **Kit-update estimates.** Each post-route pass of the ECO estimated its rerouted nets too
-  kindly (kit-6: +6.0 ps estimated, -22.0 ps extracted); the third pass aims 25 ps above.
+- **Release 1.1 is not finished.** Its frozen design and ECO are signed off (rel11-c) with the
+  tree stage of 0166353, whose tree is worse than 1.0's (insertion 305 to 447 ps, skew 141.7 ps
+  at SS, 1,695 tree buffers against 1,545): gated branches deepened by the long-leaf step
+  arrived late and only early branches were balanced. The tree stage has been reworked since
+  (late gates move up the tree, long leaves split beside their driver, the gates' own tree
+  clustered 10 within 50 um, `runs/clock_tree.rst`). On rel11-b's placement it gives 329 to
+  421 ps and 91.9 ps of skew at SS with 1,631 tree buffers at the tree stage, but it has not
+  been routed, and clk_dec's skew rose from 18.5 to 28.6 ps with it. Hold at FF in rel11-c's
+  frozen design is +1.48 ps, taken from +5.5 ps by the check round's reroute. The clean `make
+  signoff` rebuild of 1.1, which would carry the new tree, is still to run, and until then
+  release 1.1 is not named.
+- **Post-route estimates.** Each post-route pass estimates its rerouted nets too kindly
+  (kit-6: +6.0 ps estimated, -22.0 ps extracted; rel11-b's frozen pass: +11.4 and -14.0 ps).
+  The passes after the first aim 25 ps above, and since rel11-c they repeat their rounds until
+  the setup slack with unchanged nets extracted reaches 10 ps; the cause of the gap was not
+  found.
 - **Verification weaknesses** are listed in `doc/verification.rst`.
