@@ -164,6 +164,10 @@ and +6.0 ps at FF with no endpoint below zero, and ``make clock-skew`` at the ra
 317.1 / 386.7 / 461.0 ps of clk_core insertion delay and 143.9 ps of skew at SS. The make run
 ended with exit status 0.
 
+``signoff run signoff/slrx_eco.toml --release -j 6 --out build/signoff/slrx_eco_release`` on the
+ECO's final database gave **SIGNOFF PASS slrx_eco: 30 passed** (not applicable: antenna,
+rebuilt, levels, faults), record 19 of 19 within its bounds.
+
 ``make handoff`` (frozen) and ``make handoff-eco`` each gave ``PASS handoff: 11 views``; their
 port figures are in ``doc/integration.rst``.
 

@@ -67,8 +67,8 @@ database through the new post-route stage and then through the kit update:
   8`) and 30 passed with `--release`; setup +19.7 ps at SS, hold +1.48 ps at FF, worst
   register clock-pin slew 37.5 ps at TT, **27.47 mW** at the workload run;
 - kit-update ECO: **SIGNOFF PASS slrx_eco: 29 passed** (`make signoff-eco SIGNOFF_FLAGS="--record
-  -j 8"`); setup +11.5 ps at SS, hold +6.02 ps at FF, 36.2 ps clock-pin slew, **27.88 mW**,
-  0 banned instances, 0.39% of instances changed.
+  -j 8"`) and 30 passed with `--release`; setup +11.5 ps at SS, hold +6.02 ps at FF, 36.2 ps
+  clock-pin slew, **27.88 mW**, 0 banned instances, 0.39% of instances changed.
 
 Both meet the goal of at most 34.0 mW (release 1.0: 44.97 and 45.40 mW), and their figures are
 now the rows of `runs/signoff.csv`; `signoff/pending` is empty. The scan shift, reset, SLVT,
