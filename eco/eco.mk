@@ -207,5 +207,5 @@ kit-check-bad:
 		CHECK_REPORT=$(KIT_CHECK_PROBE)/check_all.rpt CHECK_MARKED=$(KIT_CHECK_PROBE)/check.rpt \
 		CHECK_EDGE=$(KIT_CHECK_PROBE)/check_edge.rpt CHECK_NETS=$(KIT_CHECK_PROBE)/check.nets \
 		$(OPENROAD) eco/kit_check.tcl 2>&1 | tee $(KIT_CHECK_PROBE)/check.log
-	grep -E "^kit check: [0-9]+ markers between two nets, one of them routed by a held-net pass: [1-9][0-9]* real" \
+	grep -E "^kit check: [0-9]+ markers between two nets or a net and a cell, one of them routed or changed by a held-net pass: [1-9][0-9]* real" \
 		$(KIT_CHECK_PROBE)/check.log

@@ -4,9 +4,10 @@
 # were routed again, 3 end-of-line keep-out markers against a held clock net (found by its routing
 # check). This script reads the routed database with every net ordinary and runs the detailed
 # router's own rule check over the die (drt::check_drc), then names the markers between two
-# different nets of which at least one was routed by a held-net pass (the lists in CHECK_ROUTED).
-# Markers of one net alone, or between two nets that no held-net pass touched, are left to the
-# sign-off: the router's check also reports markers along its own grid of work boxes there.
+# different nets of which at least one was routed by a held-net pass (the lists in CHECK_ROUTED),
+# and those between a net and a cell with a pin on such a net. Markers of one net alone, or between
+# nets and cells that no held-net pass touched, are left to the sign-off: the router's check also
+# reports markers along its own grid of work boxes there.
 # Each marker so named is then classified as real or as a work-box edge marker (below).
 # Environment: CHECK_DB (routed database), CHECK_ROUTED (files that list routed nets, one per line),
 # CHECK_REPORT (the router's full report), CHECK_MARKED (the real markers named, in the same format),
@@ -43,6 +44,25 @@ if {$total > 0 && ![file exists $::env(CHECK_REPORT)]} {
 }
 puts "kit check: $total markers over the die in [expr {[clock seconds] - $start}] s"
 
+# A cell with a pin on a routed net is one that a pass added, resized or moved: legalization after a
+# resize can move it onto wires of nets that no pass routes again. In run rel11-d a flop resized
+# and moved 1.35 um by the second pass shorted two such nets on M2, which the sign-off's routing
+# and LVS checks found.
+proc changed_cell {name} {
+    global routed
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "kit check: no instance $name, named in a marker"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $routed [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The report gives each marker as three lines: type, sources and box.
 set candidates {}
 set parsed 0
@@ -65,13 +85,19 @@ if {$total > 0} {
         }
         incr parsed
         set names [lsort -unique [lmap token [regexp -all -inline {net:\S+} $srcs] {string range $token 4 end}]]
+        set cells [lsort -unique [lmap token [regexp -all -inline {inst:\S+} $srcs] {string range $token 5 end}]]
         set touched 0
         foreach name $names {
             if {[dict exists $routed $name]} {
                 set touched 1
             }
         }
-        if {[llength $names] < 2 || !$touched} {
+        foreach name $cells {
+            if {[changed_cell $name]} {
+                set touched 1
+            }
+        }
+        if {[llength $names] + [llength $cells] < 2 || [llength $names] < 1 || !$touched} {
             continue
         }
         lappend candidates [list $kind $srcs $box $names]
@@ -177,5 +203,5 @@ close $file
 set file [open $::env(CHECK_NETS) w]
 puts -nonewline $file [join [dict keys $nets] "\n"]
 close $file
-puts "kit check: [llength $candidates] markers between two nets, one of them routed by a held-net pass: [tcl::mathop::+ 0 {*}[dict values $kinds]] real ($kinds), $edges at work-box edges"
+puts "kit check: [llength $candidates] markers between two nets or a net and a cell, one of them routed or changed by a held-net pass: [tcl::mathop::+ 0 {*}[dict values $kinds]] real ($kinds), $edges at work-box edges"
 puts "kit check: [dict size $nets] nets named in them: [dict keys $nets]"

@@ -150,17 +150,19 @@ proc pin_xy {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# register clock pins over the slew bar
-# Sign-off holds register clock pins to 55 ps at TT. A leaf whose driver stands far from its
-# registers is bound by its wire, whose slew at SS is close to that at TT: in run rel11-b a BUFx12
-# 25 um from its nine registers gave 69.6 ps at SS and 64.7 ps at TT. Pins over 50 ps at SS go
-# behind a new buffer at their centre, before the repairs, which then see the new clock arrivals.
+# register and clock gate clock pins over the slew bar
+# Sign-off holds register clock pins to 55 ps at TT, and make clock-skew the gates' pins. A pin whose
+# driver stands far away is bound by its wire, whose slew at SS is close to that at TT: in run
+# rel11-b a BUFx12 25 um from its nine registers gave 69.6 ps at SS and 64.7 ps at TT, and in run
+# rel11-d an SRAM gate at the far end of a 60 um leaf-parent net gave 72.3 ps at TT. Pins over 50 ps
+# at SS go behind a new buffer at their centre, before the repairs, which then see the new clock
+# arrivals. Macro clock pins stay out, since each has its own gate beside it.
 # The slews are those of the last timing update.
-proc register_clock_slews {limit} {
+proc clock_pin_slews {limit} {
     set over {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        if {![$master isSequential] || [$master isBlock]} {
             continue
         }
         set iterm [$inst findITerm CLK]
@@ -177,11 +179,11 @@ proc register_clock_slews {limit} {
 }
 set clock_slew_limit 50.0
 set clock_split 0
-set clock_over [register_clock_slews $clock_slew_limit]
+set clock_over [clock_pin_slews $clock_slew_limit]
 
 # The kit update's sign-off compares the clock tree with the frozen one, so there it stays.
-if {[info exists ::env(ECO_KEEP_CLOCK_TREE)]} {
-    puts "eco $stem: [dict size $clock_over] clock nets with register clock pins over $clock_slew_limit ps at SS, tree kept"
+if {[info exists ::env(ECO_KEEP_CLOCK_TREE)] && $::env(ECO_KEEP_CLOCK_TREE) eq "1"} {
+    puts "eco $stem: [dict size $clock_over] clock nets with clock pins over $clock_slew_limit ps at SS, tree kept"
     set clock_over {}
 }
 dict for {net_name pins} $clock_over {
@@ -199,15 +201,15 @@ dict for {net_name pins} $clock_over {
     set y [expr {$sy / [llength $loads] / $dbu}]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
         -location [list $x $y] -buffer_name eco_clock_$clock_split -net_name eco_clock_net_$clock_split
-    puts [format "eco %s: clock net %s, %d register clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um" \
+    puts [format "eco %s: clock net %s, %d clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um" \
         $stem $net_name [llength $loads] $worst $clock_split $x $y]
     incr clock_split
 }
 if {$clock_split} {
     puts "eco $stem: [annotate] nets estimated after $clock_split clock leaf splits"
     report_slack "$stem after clock leaf splits, extracted where unchanged"
-    set left [register_clock_slews $clock_slew_limit]
-    puts "eco $stem: [dict size $left] clock nets with register clock pins over $clock_slew_limit ps at SS left"
+    set left [clock_pin_slews $clock_slew_limit]
+    puts "eco $stem: [dict size $left] clock nets with clock pins over $clock_slew_limit ps at SS left"
 }
 
 # repairs, until timing and the electrical limits are met or a round gains nothing
