@@ -194,18 +194,21 @@ handoff-eco: $(ECO_KIT)/6_final.gds
 	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_KIT)/handoff HANDOFF_DB=$(ECO_KIT)/6_final.odb \
 		HANDOFF_GDS=$(ECO_KIT)/6_final.gds LAYER_RC=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES)
 
-# the check rounds' marker check on a routed database with one cell moved into its neighbour: it
-# must classify at least one marker between the moved cell's nets and another net as real
+# the check rounds' marker check on a routed database with one cell moved into its neighbour, and
+# with one scan flop resized in place over its neighbour: each must classify at least one marker
+# as real, between the moved cell's nets and another net, and between a net and the resized flop
 KIT_CHECK_PROBE_DB = $(BUILD)/5_route.odb
 KIT_CHECK_PROBE = $(BUILD)/kit_check_probe
 .PHONY: kit-check-bad
 kit-check-bad:
-	mkdir -p $(KIT_CHECK_PROBE)
-	PROBE_DB=$(KIT_CHECK_PROBE_DB) PROBE_OUT=$(KIT_CHECK_PROBE)/probe.odb PROBE_NETS=$(KIT_CHECK_PROBE)/probe.nets \
-		$(OPENROAD) eco/kit_check_probe.tcl
-	CHECK_DB=$(KIT_CHECK_PROBE)/probe.odb CHECK_ROUTED=$(KIT_CHECK_PROBE)/probe.nets \
-		CHECK_REPORT=$(KIT_CHECK_PROBE)/check_all.rpt CHECK_MARKED=$(KIT_CHECK_PROBE)/check.rpt \
-		CHECK_EDGE=$(KIT_CHECK_PROBE)/check_edge.rpt CHECK_NETS=$(KIT_CHECK_PROBE)/check.nets \
-		$(OPENROAD) eco/kit_check.tcl 2>&1 | tee $(KIT_CHECK_PROBE)/check.log
-	grep -E "^kit check: [0-9]+ markers between two nets or a net and a cell, one of them routed or changed by a held-net pass: [1-9][0-9]* real" \
-		$(KIT_CHECK_PROBE)/check.log
+	set -o pipefail; for mode in move resize; do \
+		mkdir -p $(KIT_CHECK_PROBE)/$$mode; \
+		PROBE_MODE=$$mode PROBE_DB=$(KIT_CHECK_PROBE_DB) PROBE_OUT=$(KIT_CHECK_PROBE)/$$mode/probe.odb \
+			PROBE_NETS=$(KIT_CHECK_PROBE)/$$mode/probe.nets $(OPENROAD) eco/kit_check_probe.tcl || exit 1; \
+		CHECK_DB=$(KIT_CHECK_PROBE)/$$mode/probe.odb CHECK_ROUTED=$(KIT_CHECK_PROBE)/$$mode/probe.nets \
+			CHECK_REPORT=$(KIT_CHECK_PROBE)/$$mode/check_all.rpt CHECK_MARKED=$(KIT_CHECK_PROBE)/$$mode/check.rpt \
+			CHECK_EDGE=$(KIT_CHECK_PROBE)/$$mode/check_edge.rpt CHECK_NETS=$(KIT_CHECK_PROBE)/$$mode/check.nets \
+			$(OPENROAD) eco/kit_check.tcl 2>&1 | tee $(KIT_CHECK_PROBE)/$$mode/check.log || exit 1; \
+	done
+	grep -E "^kit check: marker [0-9]+, .* between \S+ and \S+: real" $(KIT_CHECK_PROBE)/move/check.log
+	grep -E "^kit check: marker [0-9]+, .* between \S+ and cell \S+: real" $(KIT_CHECK_PROBE)/resize/check.log

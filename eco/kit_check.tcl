@@ -100,7 +100,7 @@ if {$total > 0} {
         if {[llength $names] + [llength $cells] < 2 || [llength $names] < 1 || !$touched} {
             continue
         }
-        lappend candidates [list $kind $srcs $box $names]
+        lappend candidates [list $kind $srcs $box $names $cells]
     }
 }
 if {$parsed != $total} {
@@ -153,7 +153,7 @@ set edges 0
 set index 0
 set dbu [$block getDbUnitsPerMicron]
 foreach candidate $candidates {
-    lassign $candidate kind srcs box names
+    lassign $candidate kind srcs box names cells
     lassign [marker_box $box] x1 y1 x2 y2 layer
     set report [file rootname $::env(CHECK_REPORT)]_box$index.rpt
     file delete -force $report
@@ -178,7 +178,8 @@ foreach candidate $candidates {
         }
     }
     puts [format "kit check: marker %d, %s on %s at (%.3f, %.3f) between %s: %s" $index $kind $layer $x1 $y1 \
-        [join $names " and "] [expr {$real ? "real, found again in a box of its own" : "work-box edge, not found in a box of its own"}]]
+        [join [concat $names [lmap cell $cells {string cat "cell " $cell}]] " and "] \
+        [expr {$real ? "real, found again in a box of its own" : "work-box edge, not found in a box of its own"}]]
     if {$real} {
         append marked "violation type: $kind\n$srcs\n$box\n"
         dict incr kinds $kind

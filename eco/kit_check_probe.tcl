@@ -1,19 +1,25 @@
-# Bad case for eco/kit_check.tcl: one placed cell of a routed database moved by two sites into
-# its neighbour, so that its pins overlap the neighbour's and the wires on them. Its signal nets
-# are written as the routed list, and the check must name at least one real marker between one of
-# them and another net. Environment: PROBE_DB (routed database), PROBE_OUT (database to write),
-# PROBE_NETS (the moved cell's signal nets, one per line).
+# Bad cases for eco/kit_check.tcl on a routed database. PROBE_MODE move (the default): one placed
+# cell moved by two sites into its neighbour, so that its pins overlap the neighbour's and the wires
+# on them. PROBE_MODE resize: one scan flop given its three-times drive in place, so that it grows
+# over its right neighbour and the wires there, as a resize in a post-route pass can. The changed
+# cell's signal nets are written as the routed list, and the check must name at least one real
+# marker, between two nets (move) or between a net and the changed cell (resize).
+# Environment: PROBE_DB (routed database), PROBE_OUT (database to write), PROBE_NETS (the changed
+# cell's signal nets, one per line), PROBE_MODE.
 read_db $::env(PROBE_DB)
 set block [ord::get_db_block]
 
-# a two-input NAND in the middle of the die, with a neighbour on its right
+set mode [expr {[info exists ::env(PROBE_MODE)] ? $::env(PROBE_MODE) : "move"}]
+set pattern [dict get {move NAND2xp5_* resize SDFHx1_ASAP7_75t_L} $mode]
+
+# the cell nearest the middle of the die
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set chosen NULL
 set best 1e18
 foreach inst [$block getInsts] {
-    if {![string match NAND2xp5_* [[$inst getMaster] getName]]} continue
+    if {![string match $pattern [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$distance < $best} {
@@ -22,12 +28,21 @@ foreach inst [$block getInsts] {
     }
 }
 if {$chosen eq "NULL"} {
-    error "kit check probe: no NAND2xp5 cell in $::env(PROBE_DB)"
+    error "kit check probe: no $pattern cell in $::env(PROBE_DB)"
 }
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
 lassign [$chosen getLocation] x y
-$chosen setPlacementStatus PLACED
-$chosen setLocation [expr {$x + 2 * $site}] $y
+if {$mode eq "move"} {
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    $chosen setPlacementStatus PLACED
+    $chosen setLocation [expr {$x + 2 * $site}] $y
+    set change "moved by two sites to ([expr {($x + 2 * $site) / 1000.0}], [expr {$y / 1000.0}])"
+} else {
+    set master [[ord::get_db] findMaster SDFHx3_ASAP7_75t_L]
+    if {$master eq "NULL" || ![$chosen swapMaster $master]} {
+        error "kit check probe: [$chosen getName] can't take SDFHx3_ASAP7_75t_L"
+    }
+    set change "resized to SDFHx3_ASAP7_75t_L in place at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
 
 set file [open $::env(PROBE_NETS) w]
 foreach iterm [$chosen getITerms] {
@@ -37,5 +52,5 @@ foreach iterm [$chosen getITerms] {
     }
 }
 close $file
-puts "kit check probe: [$chosen getName] moved by two sites to ([expr {($x + 2 * $site) / 1000.0}], [expr {$y / 1000.0}])"
+puts "kit check probe: [$chosen getName] $change"
 write_db $::env(PROBE_OUT)

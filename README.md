@@ -183,7 +183,7 @@ apt when it is missing.
 | `make handoff` | the hand-off views of a final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/slrx.toml` and the own checks on the final database, then `make signoff-eco` (hours; outside CI; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make power-table` | power by part from the sign-off's power check (`POWER_SIGNOFF`, `POWER_DB`), each SRAM with its select duty |
-| `make kit-check-bad` | the check rounds' marker check on a routed database with one cell moved into its neighbour, which must give a real marker |
+| `make kit-check-bad` | the check rounds' marker check on a routed database with one cell moved into its neighbour and with one scan flop resized in place, each of which must give a real marker (the second between a net and the flop) |
 | `make cts-trial`, `make grt-repeat` | the tree stage with other tree-builder arguments; global route again under a given C library setting |
 | `make power-sources` | regenerates `signoff/power_sources.toml`, the bump feed points, from the power grid |
 | `make bench` | the twelve bench runs on the RTL |
