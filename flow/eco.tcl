@@ -186,24 +186,39 @@ if {[info exists ::env(ECO_KEEP_CLOCK_TREE)] && $::env(ECO_KEEP_CLOCK_TREE) eq "
     puts "eco $stem: [dict size $clock_over] clock nets with clock pins over $clock_slew_limit ps at SS, tree kept"
     set clock_over {}
 }
+# Pins far apart get a buffer each: one buffer midway between two SRAM gates 39 um apart would
+# leave both on long wires. A group is every pin within 15 um of its first, in order of x.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 dict for {net_name pins} $clock_over {
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
-    set loads [lmap pin $pins {lindex $pin 0}]
-    set sx 0.0
-    set sy 0.0
-    foreach load $loads {
-        lassign [pin_xy $load] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+    set placed {}
+    foreach pin $pins {
+        lassign [pin_xy [lindex $pin 0]] x y
+        lappend placed [list {*}$pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set x [expr {$sx / [llength $loads] / $dbu}]
-    set y [expr {$sy / [llength $loads] / $dbu}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-        -location [list $x $y] -buffer_name eco_clock_$clock_split -net_name eco_clock_net_$clock_split
-    puts [format "eco %s: clock net %s, %d clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um" \
-        $stem $net_name [llength $loads] $worst $clock_split $x $y]
-    incr clock_split
+    set placed [lsort -real -index 2 $placed]
+    while {[llength $placed]} {
+        lassign [lindex $placed 0] seed_pin seed_slew seed_x seed_y
+        set group {}
+        set rest {}
+        foreach pin $placed {
+            lassign $pin load slew x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 15.0} {
+                lappend group $pin
+            } else {
+                lappend rest $pin
+            }
+        }
+        set placed $rest
+        set loads [lmap pin $group {lindex $pin 0}]
+        set worst [tcl::mathfunc::max {*}[lmap pin $group {lindex $pin 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 3}]] / [llength $group]}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+            -location [list $x $y] -buffer_name eco_clock_$clock_split -net_name eco_clock_net_$clock_split
+        puts [format "eco %s: clock net %s, %d clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um" \
+            $stem $net_name [llength $loads] $worst $clock_split $x $y]
+        incr clock_split
+    }
 }
 if {$clock_split} {
     puts "eco $stem: [annotate] nets estimated after $clock_split clock leaf splits"
