@@ -258,7 +258,9 @@ Review of release 1.1: power recovery
 The power plan of release 1.1 (SRAM clock gates, register clock gates and a rebuilt clock tree)
 was reviewed before the RTL change (R20 to R24). The RTL change itself (commits 0a6a084 and
 75103b9) was then given to one reviewer with no part in it, with the requirements, the plan and
-the review above (R25 to R31). Runs that do not exist yet are marked so.
+the review above (R25 to R31). The reworked clock tree stage and the post-route clock pin split
+were given to another reviewer with no part in them, who read the scripts and ran the tree stage
+and timing on its databases, without routing (R32 to R39). Runs that do not exist yet are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +373,66 @@ the review above (R25 to R31). Runs that do not exist yet are marked so.
      - note
      - Tied low in the proof.
      - ``make formal``
+   * - R32
+     - The post-route split took register clock pins only, so nothing after the tree stage
+       repaired a clock gate's pin. On rel11-c the extracted slew at a gate pin read up to
+       13.7 ps above the tree stage's estimate, and the reworked tree (trial t8) had six gate
+       pins at 42.3 to 44.4 ps at TT on that estimate.
+     - minor
+     - The split now takes every sequential clock pin except the macros' (each macro has its
+       gate beside it) over 50 ps at SS, with a buffer for each group of pins within 15 um
+       (``flow/eco.tcl``).
+     - run rel11-d: the first frozen build gave u_bank1's SRAM gate 72.3 ps at TT and
+       ``make clock-skew`` failed; the rebuilt post-route stage split 10 groups of gate pins
+       (``runs/rel11d.rst``)
+   * - R33
+     - The tree stage checks an SRAM gate's slew when it hangs the gate on a leaf parent, and
+       later steps of the same stage add loads to that net (leaf siblings, moved leaf drivers,
+       further SRAM gates). In t8 u_bank0's gate went from 48.7 to 55.8 ps at SS that way.
+     - minor
+     - None in the tree stage for release 1.1. The post-route split (R32) repairs such a pin
+       before the repairs, and ``make clock-skew`` judges every gate pin on the final database.
+     - run rel11-d, ``make clock-skew``
+   * - R34
+     - The tree stage repairs hold before its last legalization, which moved a hold buffer
+       16 um and left hold at FF at -1.5 ps in the database that it writes.
+     - minor
+     - None. The routing stage repairs hold again with a 15 ps margin before detailed
+       routing, so the signed-off design does not depend on the tree stage's hold.
+     - ``flow/route.tcl`` log line "timing global route, hold repaired again"
+   * - R35
+     - ``make clock-skew`` holds the gates' and macros' clock pins to 55 ps in the ECO's run as
+       in the frozen one, while the ECO's sign-off holds register pins to the kit's 60 ps, so a
+       frozen gate at 53 ps can fail the ECO's own check on a tree that the ECO may not touch.
+     - minor
+     - None in release 1.1: the post-route split leaves the frozen gate pins well under 55 ps,
+       so the ECO's 3 to 4 ps rise stays under the bar. A gate over 55 ps in the ECO fails
+       ``make signoff-eco``, which is the intended order of bars (R24).
+     - run rel11-d, ``make clock-skew`` on both final databases
+   * - R36
+     - The frozen and the ECO's ``make clock-skew`` write the same log
+       (``build/slrx/reports/clock_skew_6_final.log``), so after ``make signoff`` only the
+       ECO's remains.
+     - minor
+     - The ECO's log now goes to its own folder.
+     - both logs after ``make signoff``
+   * - R37
+     - A clock gate with fewer than 24 registers is never split into groups, whatever their
+       span: two gates' groups span about 89 um on rel11-b's placement, where the groups are
+       meant to stay within 45 um.
+     - note
+     - None. The reworked tree's leaves serve those registers within 8.3 ps of each other.
+     - ``make clock-skew``
+   * - R38
+     - With a minimum leaf group of one register, 53 of the 93 new leaf buffers drive a single
+       register, and 28 of the 75 balance buffers stand behind another one (about 0.1 mW in
+       all, and a longer unshared clock path).
+     - note
+     - None in release 1.1.
+     - power table by part (``runs/power.rst``)
+   * - R39
+     - ``flow/eco.tcl`` tested only that ``ECO_KEEP_CLOCK_TREE`` exists, so a shell exporting
+       it as 0 would skip the clock pin split in the frozen flow.
+     - note
+     - The value must be 1.
+     - none

@@ -186,7 +186,7 @@ signoff-eco: $(ECO_KIT)/6_final.gds $(BUILD)/power_sources.toml
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(ECO_KIT)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory eco-kit-report || failed=1; \
 	$(MAKE) --no-print-directory clock-skew SKEW_DB=$(ECO_KIT)/6_final.odb SKEW_SPEF=$(ECO_KIT)/6_final.spef \
-		LAYER_RC=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES) || failed=1; \
+		SKEW_LOG=$(ECO_KIT)/reports/clock_skew_6_final.log LAYER_RC=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES) || failed=1; \
 	test $$failed -eq 0
 
 # the ECO's hand-off views, by the frozen design's targets (flow/handoff.mk), with the raised rules

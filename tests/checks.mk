@@ -51,10 +51,12 @@ SKEW_SPEF = $(if $(filter %6_final.odb,$(SKEW_DB)),$(BUILD)/6_final.spef)
 
 .PHONY: clock-skew clock-skew-bad
 
+SKEW_LOG = $(BUILD)/reports/clock_skew_$(basename $(notdir $(SKEW_DB))).log
+
 clock-skew:
-	mkdir -p $(BUILD)/reports
+	mkdir -p $(dir $(SKEW_LOG))
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF="$(SKEW_SPEF)" $(OPENROAD) scripts/clock_skew.tcl 2>&1 \
-		| tee $(BUILD)/reports/clock_skew_$(basename $(notdir $(SKEW_DB))).log; test $${PIPESTATUS[0]} -eq 0
+		| tee $(SKEW_LOG); test $${PIPESTATUS[0]} -eq 0
 
 # an SDC without the decoder clock leaves that clock's pins without an arrival; a slew bar of 1 ps
 # fails on the clock gates' pins
