@@ -383,7 +383,8 @@ and timing on its databases, without routing (R32 to R39). Runs that do not exis
        gate beside it) over 50 ps at SS, with a buffer for each group of pins within 15 um
        (``flow/eco.tcl``).
      - run rel11-d: the first frozen build gave u_bank1's SRAM gate 72.3 ps at TT and
-       ``make clock-skew`` failed; the rebuilt post-route stage split 10 groups of gate pins
+       ``make clock-skew`` failed; the post-route stage of 731c1b4 put 17 gate pins behind 10
+       buffers, and ``make clock-skew`` passed with the gates at 36.8 ps at most
        (``runs/rel11d.rst``)
    * - R33
      - The tree stage checks an SRAM gate's slew when it hangs the gate on a leaf parent, and
@@ -405,10 +406,10 @@ and timing on its databases, without routing (R32 to R39). Runs that do not exis
        in the frozen one, while the ECO's sign-off holds register pins to the kit's 60 ps, so a
        frozen gate at 53 ps can fail the ECO's own check on a tree that the ECO may not touch.
      - minor
-     - None in release 1.1: the post-route split leaves the frozen gate pins well under 55 ps,
-       so the ECO's 3 to 4 ps rise stays under the bar. A gate over 55 ps in the ECO fails
+     - None in release 1.1: the post-route split leaves the frozen gate pins well under 55 ps
+       (36.8 ps at most in rel11-d), so the ECO's 3 to 4 ps rise stays under the bar. A gate over 55 ps in the ECO fails
        ``make signoff-eco``, which is the intended order of bars (R24).
-     - run rel11-d, ``make clock-skew`` on both final databases
+     - run rel11-d, ``make clock-skew`` on the frozen final database; the ECO's is not run yet
    * - R36
      - The frozen and the ECO's ``make clock-skew`` write the same log
        (``build/slrx/reports/clock_skew_6_final.log``), so after ``make signoff`` only the

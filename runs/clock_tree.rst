@@ -327,3 +327,45 @@ the latest. Two pins sit close to the 45 ps aim at TT, u_bank0's gate at 44.4 ps
 data_entry gate clones at 43.9 ps. The placement estimate gave rel11-b's tree at most 30.1 ps
 on any register pin where routing gave 64.7 ps, so it says little about the routed slew. No
 trial was routed, so the routed insertion delay, skew and slews of the new stage are unknown.
+
+Routed in run rel11-d
+=====================
+
+Run rel11-d (``runs/rel11d.rst``) routed the reworked stage on the same placement. Its tree stage
+gave t8's figures. After routing and extraction, ``make clock-skew`` on the final database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core at SS
+     - rel11-c (tree of 0166353)
+     - rel11-d, first sign-off
+     - rel11-d
+     - release-1
+   * - insertion delay min / mean / max
+     - 305.5 / 375.4 / 447.2 ps
+     - 313.1 / 342.2 / 407.7 ps
+     - 314.1 / 344.3 / 420.1 ps
+     - 270.3 / 314.9 / 368.2 ps
+   * - skew
+     - 141.7 ps
+     - 94.6 ps
+     - 106.0 ps
+     - 97.9 ps
+   * - tree buffers and inverters
+     - 1,695
+     - 1,631
+     - 1,641
+     - 1,545 (base-1)
+   * - worst gate or macro clock pin at TT
+     - 40.0 ps
+     - 72.3 ps (u_bank1's gate)
+     - 36.8 ps
+     -
+
+The routed skew of the first sign-off's database (94.6 ps) is close to the stage's estimate
+(91.9 ps), but u_bank1's SRAM gate, hung at the far end of a 60 um leaf-parent net, read 72.3 ps at
+TT against 44.4 ps for the worst gate on the estimate. The post-route stage of 731c1b4 puts every
+gate pin over 50 ps at SS behind a BUFx12 of its own group; 17 gates took one, and the
+delay that this adds in front of them raised the skew to 106.0 ps. clk_dec has 27.5 ps of skew at
+SS, with its gate pins at 31.6 ps at TT.

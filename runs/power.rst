@@ -97,37 +97,55 @@ sign-off gave **27.473 mW**; it failed on slack and clock slew, so the figure is
      - base-1 (mW)
      - rel11-b (mW)
      - rel11-b instances
+     - rel11-d (mW)
+     - rel11-d instances
    * - SRAMs, the limits' added power
      - 16.00
+     - 16.00
+     - 8
      - 16.00
      - 8
    * - SRAMs, Liberty
      - 19.61
      - 4.15 (internal 3.09, leakage 1.03)
      - 8
+     - 4.15
+     - 8
    * - flops and latches
      - 3.53
+     - 2.20
+     - 11,891
      - 2.20
      - 11,891
    * - clock tree buffers
      - 3.66
      - 2.88
      - 1,873
+     - 2.53
+     - 1,819
    * - clock gates
      - 0.08
      - 0.12
+     - 220
+     - 0.13
      - 220
    * - other buffers and inverters
      - 0.93
      - 0.97
      - 15,059
+     - 0.97
+     - 14,887
    * - logic
      - 1.15
      - 1.15
      - 28,707
+     - 1.14
+     - 28,702
    * - total
      - 44.97
      - 27.47
+     -
+     - 27.11
      -
 
 The selects' duties are the same in both runs, as the bench and the workload are the same. The
@@ -136,3 +154,6 @@ SRAM parts' internal power in rel11-b is 0.824 mW (state), 0.720 (tag), 0.510 (l
 unit and 448 of the lookup now behind gates that open in 0.4% to 22% of the cycles. The clock
 gates rose by 0.04 mW, with 45 more gates and clones than base-1. How the 0.78 mW of the tree
 splits between the new gated branches and the rest of the rebuilt tree was not measured.
+Run rel11-d (``runs/rel11d.rst``), with the reworked tree stage and the post-route gate splits,
+has 54 fewer clock tree buffers than rel11-b, and they draw 0.35 mW less; the other parts are
+within 0.01 mW of rel11-b's.

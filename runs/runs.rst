@@ -252,6 +252,27 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 8,696 um2 of cells, 31,175.5 um2 die
+   * - rel11-d, first sign-off
+     - 8940165, clean checkout
+     - reworked tree stage to GDS by ``make signoff``: SIGNOFF FAIL (routing, lvs: two nets
+       shorted to a flop that the second post-route pass resized and moved); ``make
+       clock-skew`` fails (SRAM gate at 72.3 ps at TT); power 27.053 mW
+     - +23.9
+     - 0
+     - +7.2 fast
+     - 0
+     - 0 router markers; routing and lvs fail
+     - 8,263 um2 of cells, 31,175.5 um2 die
+   * - rel11-d
+     - 731c1b4 (post-route stage on); rel11-d's routed database
+     - post-route stage to GDS by the same make command: SIGNOFF PASS (29 passed), recorded;
+       power 27.112 mW; every own script passes
+     - +26.2
+     - 0
+     - +19.4 slow, +3.1 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,270 um2 of cells, 31,175.5 um2 die
 
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
@@ -298,6 +319,12 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - rel11-c, kit-update ECO, raised rules
      - 317.1 / 386.7 / 461.0
      - 143.9
+   * - rel11-d, first sign-off
+     - 313.1 / 342.2 / 407.7
+     - 94.6
+   * - rel11-d
+     - 314.1 / 344.3 / 420.1
+     - 106.0
    * - release-1, kit-update ECO, raised rules
      - 277.2 / 323.8 / 379.4
      - 102.2
@@ -322,7 +349,8 @@ route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its EC
 ``slrx_rebuild1.png`` that of rebuild-1, ``slrx_release1.png`` and ``slrx_release1_eco.png``
 those of release-1's frozen design and ECO. For release 1.1, ``power.rst`` holds the power by
 part of base-1 (release 1.0 rebuilt) and rel11-b, ``rel11b.rst`` and ``slrx_rel11b.png`` run
-rel11-b, ``rel11c.rst``, ``slrx_rel11c.png`` and ``slrx_rel11c_eco.png`` run rel11-c, ``clock_tree.rst`` the tree-stage trials, ``v1_libm.rst`` the machine-dependence
+rel11-b, ``rel11c.rst``, ``slrx_rel11c.png`` and ``slrx_rel11c_eco.png`` run rel11-c, ``rel11d.rst`` and
+``slrx_rel11d.png`` run rel11-d (the frozen design from a clean checkout), ``clock_tree.rst`` the tree-stage trials, ``v1_libm.rst`` the machine-dependence
 experiments and ``v2_check.rst`` the check rounds' marker classes. The
 post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5, kit-6 and kit-7 and the
 release-bar run on route-6 are in ``eco.rst``, with trial kit-8 (the whole ECO again by one make

@@ -3,19 +3,19 @@ slrx,bench_keystream_cycles_per_block,21
 slrx,bench_lookup_interval_cycles,4
 slrx,bench_lookup_latency_cycles,3
 slrx,bench_payload_cycles_per_beat,1
-slrx,cell_area_um2,8303.34
+slrx,cell_area_um2,8269.66
 slrx,core_area_um2,29628.4
 slrx,die_area_um2,31175.5
 slrx,excepted_endpoints,848
 slrx,exceptions,22
-slrx,hold_slack_ns,0.00148
+slrx,hold_slack_ns,0.003055
 slrx,max_delays_ns,1.16257
 slrx,period_ns,1.16257
-slrx,power_mw,27.4735
-slrx,setup_slack_ns,0.019713
+slrx,power_mw,27.1125
+slrx,setup_slack_ns,0.026213
 slrx,synth_cells,50256
 slrx,timed_endpoints,50754
-slrx,wire_length_um,421448
+slrx,wire_length_um,420581
 slrx_eco,bench_keystream_cycles_per_block,21
 slrx_eco,bench_lookup_interval_cycles,4
 slrx_eco,bench_lookup_latency_cycles,3

@@ -61,21 +61,30 @@ selects are high in 16.5% of the workload's cycles on average. The changes so fa
 Run rel11-b (`runs/rel11b.rst`) built the frozen design with the RTL and tree changes from an
 empty build folder and missed setup by 14.0 ps at one endpoint, with 9 register clock pins over
 the 55 ps bar at TT (worst 64.69 ps). Run rel11-c (`runs/rel11c.rst`) took rel11-b's routed
-database through the new post-route stage and then through the kit update:
+database through a new post-route stage and then through the kit update, and both designs passed
+their sign-offs and `--release` runs (frozen: +19.7 ps, hold +1.48 ps at FF, 27.47 mW; ECO:
+**SIGNOFF PASS slrx_eco: 29 passed**, +11.5 ps, hold +6.02 ps, 27.88 mW, 0 banned, 0.39%
+changed).
 
-- frozen design: **SIGNOFF PASS slrx: 29 passed** (`signoff run signoff/slrx.toml --record -j
-  8`) and 30 passed with `--release`; setup +19.7 ps at SS, hold +1.48 ps at FF, worst
-  register clock-pin slew 37.5 ps at TT, **27.47 mW** at the workload run;
-- kit-update ECO: **SIGNOFF PASS slrx_eco: 29 passed** (`make signoff-eco SIGNOFF_FLAGS="--record
-  -j 8"`) and 30 passed with `--release`; setup +11.5 ps at SS, hold +6.02 ps at FF, 36.2 ps
-  clock-pin slew, **27.88 mW**, 0 banned instances, 0.39% of instances changed.
+Run rel11-d (`runs/rel11d.rst`) is `make signoff SIGNOFF_FLAGS="--record -j 8"` on a clean
+checkout of 8940165, the first routed build of the reworked tree stage. Its first frozen
+sign-off failed routing and LVS, on two nets shorted to a flop that a post-route pass had
+resized and moved, and `make clock-skew` failed on an SRAM gate at 72.3 ps at TT. The
+post-route stage now splits clock gate pins over 50 ps at SS as it does register pins, with a
+buffer for each group of pins within 15 um, and its check rounds take markers between a net and
+a cell that a pass changed. Make then ran the stages from the first post-route pass on again:
 
-Both meet the goal of at most 34.0 mW (release 1.0: 44.97 and 45.40 mW), and their figures are
-now the rows of `runs/signoff.csv`; `signoff/pending` is empty. The scan shift, reset, SLVT,
-utilization, floorplan and skew scripts pass on both, and both designs' hand-off views read back
-(`PASS handoff: 11 views`). The clock tree is rel11-b's, with 141.7 ps of clk_core skew at SS
-(1.0: 97.9 ps); the tree stage has been reworked since, see the open items. Release 1.1 is not
-yet named, because its databases do not come from one `make signoff` on a clean checkout.
+- frozen design: **SIGNOFF PASS slrx: 29 passed** (`--record`, in `runs/signoff.csv`); setup
+  +26.2 ps at SS, hold +3.1 ps at FF, worst clock-pin slew at TT 21.6 ps on registers and
+  36.8 ps on gates, **27.11 mW** at the workload run (goal at most 34.0 mW, release 1.0:
+  44.97 mW); every own script of `make signoff` passes;
+- clk_core at SS: skew 106.0 ps, insertion delay 314.1 to 420.1 ps, 1,641 tree buffers
+  (rel11-c: 141.7 ps, 305.5 to 447.2 ps, 1,695; release 1.0: 97.9 ps, 270.3 to 368.2 ps,
+  1,545).
+
+The kit-update ECO of rel11-d's frozen design has not been run, so the ECO's figures and the
+`slrx_eco` rows of `runs/signoff.csv` are rel11-c's. `signoff/pending` is empty. Release 1.1 is
+not yet named, because its two databases do not yet come from one build.
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -123,14 +132,14 @@ extraction rules), or, where a make target is named, from that target in the sam
 
 Release 1.1's figures so far, beside release 1.0's:
 
-| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-c, signed off) | release 1.0, ECO (release-1) | release 1.1, ECO (rel11-c, signed off) |
+| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-d, signed off) | release 1.0, ECO (release-1) | release 1.1, ECO (rel11-c, on rel11-c's frozen design, signed off) |
 |---|---|---|---|---|
-| power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.47 mW | 45.40 mW | 27.88 mW |
-| setup at SS, extracted | +25.2 ps | +19.7 ps (rel11-b: -14.0 ps) | +12.0 ps | +11.5 ps |
-| hold at FF | +8.28 ps | +1.48 ps | +5.68 ps | +6.02 ps |
-| worst register clock-pin slew at TT | 42.3 ps | 37.5 ps (rel11-b: 64.69 ps) | 50.4 ps | 36.2 ps |
-| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 305.5 to 447.2 ps, 141.7 ps | 277.2 to 379.4 ps, 102.2 ps | 317.1 to 461.0 ps, 143.9 ps at the raised rules |
-| clk_core tree buffers and inverters | 1,545 (base-1, tree stage) | 1,695 | as frozen | as frozen |
+| power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.11 mW | 45.40 mW | 27.88 mW |
+| setup at SS, extracted | +25.2 ps | +26.2 ps (rel11-c: +19.7 ps) | +12.0 ps | +11.5 ps |
+| hold at FF | +8.28 ps | +3.1 ps | +5.68 ps | +6.02 ps |
+| worst register clock-pin slew at TT | 42.3 ps | 21.6 ps (rel11-c: 37.5 ps) | 50.4 ps | 36.2 ps |
+| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 314.1 to 420.1 ps, 106.0 ps | 277.2 to 379.4 ps, 102.2 ps | 317.1 to 461.0 ps, 143.9 ps at the raised rules |
+| clk_core tree buffers and inverters | 1,545 (base-1, tree stage) | 1,641 | as frozen | as frozen |
 | changed instances in the ECO | | | 0.42% | 0.39% |
 
 The kit-update margin study (`runs/kit_margin.rst`, run kit-1 on route-3's database) shows
@@ -232,17 +241,19 @@ hand-off views.
   flow now pins the SSE2 versions anyway and records `lscpu` in `make signoff`. What differs
   between machines was not found. Release 1.0 is the databases of release-1; another machine
   may rebuild different ones.
-- **Release 1.1 is not finished.** Its frozen design and ECO are signed off (rel11-c) with the
-  tree stage of 0166353, whose tree is worse than 1.0's (insertion 305 to 447 ps, skew 141.7 ps
-  at SS, 1,695 tree buffers against 1,545): gated branches deepened by the long-leaf step
-  arrived late and only early branches were balanced. The tree stage has been reworked since
-  (late gates move up the tree, long leaves split beside their driver, the gates' own tree
-  clustered 10 within 50 um, `runs/clock_tree.rst`). On rel11-b's placement it gives 329 to
-  421 ps and 91.9 ps of skew at SS with 1,631 tree buffers at the tree stage, but it has not
-  been routed, and clk_dec's skew rose from 18.5 to 28.6 ps with it. Hold at FF in rel11-c's
-  frozen design is +1.48 ps, taken from +5.5 ps by the check round's reroute. The clean `make
-  signoff` rebuild of 1.1, which would carry the new tree, is still to run, and until then
-  release 1.1 is not named.
+- **Release 1.1 is not finished.** Rel11-d's frozen design is signed off from a clean checkout
+  with the reworked tree, but its kit-update ECO, the `--release` runs and the hand-off views of
+  both designs from that build are still to run, and release 1.1 is not named. Its clk_core skew
+  (106.0 ps at SS) is 8 ps over release 1.0's, because the post-route split puts a BUFx12 in
+  front of 17 clock gates. Its maximum insertion delay (420.1 ps) and tree buffer count (1,641)
+  are below rel11-c's but above release 1.0's (368.2 ps, 1,545), so part 4 (lower insertion
+  delay and fewer buffers) is met against rel11-c's tree and not against 1.0's. clk_dec's skew
+  is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33, R34, R37 and R38 of
+  `doc/design_review.rst` have no fix in the tree stage.
+- **The check rounds' second bad case has not completed.** The resized-flop case of `make
+  kit-check-bad` was killed once for lack of memory beside a routing stage. The new marker class
+  has been seen only on rel11-d's own database, where it found the real corner-spacing marker
+  that had failed the first sign-off's routing check.
 - **Post-route estimates.** Each post-route pass estimates its rerouted nets too kindly
   (kit-6: +6.0 ps estimated, -22.0 ps extracted; rel11-b's frozen pass: +11.4 and -14.0 ps).
   The passes after the first aim 25 ps above, and since rel11-c they repeat their rounds until
