@@ -195,8 +195,8 @@ handoff-eco: $(ECO_KIT)/6_final.gds
 		HANDOFF_GDS=$(ECO_KIT)/6_final.gds LAYER_RC=$(KIT_LAYER_RC) RCX_RULES=$(KIT_RCX_RULES)
 
 # the check rounds' marker check on a routed database with one cell moved into its neighbour, and
-# with one scan flop resized in place over its neighbour: each must classify at least one marker
-# as real, between the moved cell's nets and another net, and between a net and the resized flop
+# with one scan flop resized and moved onto other nets' wires: each must classify at least one
+# marker as real, between the moved cell's nets and another net, and between a net and the flop
 KIT_CHECK_PROBE_DB = $(BUILD)/5_route.odb
 KIT_CHECK_PROBE = $(BUILD)/kit_check_probe
 .PHONY: kit-check-bad

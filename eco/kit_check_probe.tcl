@@ -1,11 +1,11 @@
 # Bad cases for eco/kit_check.tcl on a routed database. PROBE_MODE move (the default): one placed
 # cell moved by two sites into its neighbour, so that its pins overlap the neighbour's and the wires
-# on them. PROBE_MODE resize: one scan flop given its three-times drive in place, so that it grows
-# over its right neighbour and the wires there, as a resize in a post-route pass can. The changed
-# cell's signal nets are written as the routed list, and the check must name at least one real
-# marker, between two nets (move) or between a net and the changed cell (resize).
-# Environment: PROBE_DB (routed database), PROBE_OUT (database to write), PROBE_NETS (the changed
-# cell's signal nets, one per line), PROBE_MODE.
+# on them. PROBE_MODE resize: one scan flop given its three-times drive and moved five rows up onto
+# other nets' wires, as a resize and the legalization after it did in run rel11-d's second
+# post-route pass. The changed cell's signal nets are written as the routed list, and the check
+# must name at least one real marker, between two nets (move) or between a net and the changed
+# cell (resize). Environment: PROBE_DB (routed database), PROBE_OUT (database to write),
+# PROBE_NETS (the changed cell's signal nets, one per line), PROBE_MODE.
 read_db $::env(PROBE_DB)
 set block [ord::get_db_block]
 
@@ -41,7 +41,12 @@ if {$mode eq "move"} {
     if {$master eq "NULL" || ![$chosen swapMaster $master]} {
         error "kit check probe: [$chosen getName] can't take SDFHx3_ASAP7_75t_L"
     }
-    set change "resized to SDFHx3_ASAP7_75t_L in place at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set orient [expr {[$chosen getOrient] eq "R0" ? "MX" : "R0"}]
+    $chosen setPlacementStatus PLACED
+    $chosen setOrient $orient
+    $chosen setLocation $x [expr {$y + 5 * $height}]
+    set change "resized to SDFHx3_ASAP7_75t_L and moved five rows up to ([expr {$x / 1000.0}], [expr {($y + 5 * $height) / 1000.0}])"
 }
 
 set file [open $::env(PROBE_NETS) w]

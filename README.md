@@ -77,7 +77,8 @@ a cell that a pass changed. Make then ran the stages from the first post-route p
 - frozen design: **SIGNOFF PASS slrx: 29 passed** (`--record`, in `runs/signoff.csv`); setup
   +26.2 ps at SS, hold +3.1 ps at FF, worst clock-pin slew at TT 21.6 ps on registers and
   36.8 ps on gates, **27.11 mW** at the workload run (goal at most 34.0 mW, release 1.0:
-  44.97 mW); every own script of `make signoff` passes;
+  44.97 mW); every own script of `make signoff` passes; `--release` gives **SIGNOFF PASS slrx:
+  30 passed** and `make handoff` `PASS handoff: 11 views`;
 - clk_core at SS: skew 106.0 ps, insertion delay 314.1 to 420.1 ps, 1,641 tree buffers
   (rel11-c: 141.7 ps, 305.5 to 447.2 ps, 1,695; release 1.0: 97.9 ps, 270.3 to 368.2 ps,
   1,545).
@@ -192,7 +193,7 @@ apt when it is missing.
 | `make handoff` | the hand-off views of a final database: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff run signoff/slrx.toml` and the own checks on the final database, then `make signoff-eco` (hours; outside CI; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make power-table` | power by part from the sign-off's power check (`POWER_SIGNOFF`, `POWER_DB`), each SRAM with its select duty |
-| `make kit-check-bad` | the check rounds' marker check on a routed database with one cell moved into its neighbour and with one scan flop resized in place, each of which must give a real marker (the second between a net and the flop) |
+| `make kit-check-bad` | the check rounds' marker check on a routed database with one cell moved into its neighbour and with one scan flop resized and moved onto other nets' wires, each of which must give a real marker (the second between a net and the flop) |
 | `make cts-trial`, `make grt-repeat` | the tree stage with other tree-builder arguments; global route again under a given C library setting |
 | `make power-sources` | regenerates `signoff/power_sources.toml`, the bump feed points, from the power grid |
 | `make bench` | the twelve bench runs on the RTL |
@@ -242,18 +243,20 @@ hand-off views.
   between machines was not found. Release 1.0 is the databases of release-1; another machine
   may rebuild different ones.
 - **Release 1.1 is not finished.** Rel11-d's frozen design is signed off from a clean checkout
-  with the reworked tree, but its kit-update ECO, the `--release` runs and the hand-off views of
-  both designs from that build are still to run, and release 1.1 is not named. Its clk_core skew
+  with the reworked tree (also with `--release`, and its hand-off views built), but its
+  kit-update ECO, with the ECO's `--release` run and hand-off views, is still to run, and
+  release 1.1 is not named. Its clk_core skew
   (106.0 ps at SS) is 8 ps over release 1.0's, because the post-route split puts a BUFx12 in
   front of 17 clock gates. Its maximum insertion delay (420.1 ps) and tree buffer count (1,641)
   are below rel11-c's but above release 1.0's (368.2 ps, 1,545), so part 4 (lower insertion
   delay and fewer buffers) is met against rel11-c's tree and not against 1.0's. clk_dec's skew
   is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33, R34, R37 and R38 of
   `doc/design_review.rst` have no fix in the tree stage.
-- **The check rounds' second bad case has not completed.** The resized-flop case of `make
-  kit-check-bad` was killed once for lack of memory beside a routing stage. The new marker class
-  has been seen only on rel11-d's own database, where it found the real corner-spacing marker
-  that had failed the first sign-off's routing check.
+- **The check rounds' second bad case has been run in parts only.** Its first form (a scan flop
+  resized in place) gave no marker and failed `make kit-check-bad`. In its present form (the
+  flop resized and moved five rows up) `eco/kit_check_probe.tcl` and `eco/kit_check.tcl` were run
+  one after the other on rel11-d's routed database with the target's settings, and gave 3 real
+  markers between a net and the flop; `make kit-check-bad` itself has not been run again since.
 - **Post-route estimates.** Each post-route pass estimates its rerouted nets too kindly
   (kit-6: +6.0 ps estimated, -22.0 ps extracted; rel11-b's frozen pass: +11.4 and -14.0 ps).
   The passes after the first aim 25 ps above, and since rel11-c they repeat their rounds until
