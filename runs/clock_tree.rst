@@ -369,3 +369,40 @@ TT against 44.4 ps for the worst gate on the estimate. The post-route stage of 7
 gate pin over 50 ps at SS behind a BUFx12 of its own group; 17 gates took one, and the
 delay that this adds in front of them raised the skew to 106.0 ps. clk_dec has 27.5 ps of skew at
 SS, with its gate pins at 31.6 ps at TT.
+
+The late tail of rel11-d's tree
+-------------------------------
+
+``scripts/clock_branches.tcl`` (``make clock-branches``) was run on rel11-d's final database
+with its SPEF, and on its routed database before the post-route stage (``5_route.odb`` with the
+SPEF that the stage reads). It groups every clk_core pin by the last clock gate ahead of it,
+lists the tree cells ahead of the latest pins and the gate clock pins over 45 ps at SS. Its
+arrivals, midway between early and late as ``make clock-skew`` takes them, give the same
+314.1 to 420.1 ps and 106.0 ps of skew at SS on the final database.
+
+- The late end is a few gated branches. 211 of the 10,432 pins lie within 20 ps of the latest.
+  They are the four ``u_egress.data_entry`` gate clones (``_84300__clone2`` to
+  ``_84303__clone2``, 72 registers, 412.3 to 420.1 ps), ``_84341_`` (34 registers, up to
+  412.7 ps), ``_84334_`` (16, up to 409.5 ps), ``u_control.u_register_gate.u_icg_clone3``
+  (72, up to 406.7 ps) and ``_84298__clone1`` (17, up to 403.9 ps). Every other branch ends by
+  395.1 ps, the SRAM gate of ``u_tag``.
+- The two latest groups hang on ``delaynet_4_clk_core``, the output of a delay buffer that the
+  tree builder put ahead of early gates; that net spans about 50 um. The post-route split
+  (``flow/eco.tcl``) put BUFx12s ``eco_clock_4`` to ``eco_clock_6`` behind the delay buffer,
+  each of which adds about 35 to 40 ps to its branch: the split buffer's input is at 292.0 ps
+  and the data_entry clones' clock pins at 327.2 ps.
+- On the routed database the split took 17 gate pins over its 50 ps trigger at SS, behind 10
+  BUFx12s: three on balance-buffer nets, three on ``delaynet_4_clk_core`` and four on
+  register-tree leaves, where the SRAM gates hang. Only u_bank1's SRAM gate was over the 55 ps
+  bar at TT (79.8 ps at SS, 72.5 ps at TT). The next were ``_84334_`` at 58.6 and 49.6 ps and
+  u_bank0's SRAM gate at 55.5 and 44.6 ps; the other 14 were at 37.4 to 42.6 ps at TT. Before
+  the split the routed tree had 93.8 ps of skew (313.7 to 407.5 ps), and the first sign-off's
+  database, which had no gate split, 94.6 ps.
+
+What this points to: the split's trigger (50 ps at SS) is stricter than the bar that it serves
+(55 ps at TT, with about 4 ps more to allow for the kit update, R24), and wire-dominated nets
+such as the SRAM gates' read almost the same at both corners. A trigger on the TT slew at 45 ps
+would have split two of the 17 pins. A split on a delay or balance buffer's net could also take
+its input from the delay buffer's input and keep the branch's depth. Neither has been tried.
+Each changes the frozen design from the first post-route pass on, and so needs a new frozen
+build and kit-update ECO.

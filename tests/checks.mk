@@ -58,6 +58,16 @@ clock-skew:
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF="$(SKEW_SPEF)" $(OPENROAD) scripts/clock_skew.tcl 2>&1 \
 		| tee $(SKEW_LOG); test $${PIPESTATUS[0]} -eq 0
 
+# where the early and the late clock pins hang: arrivals at SS grouped by the last clock gate
+# ahead of each pin, with the tree cells ahead of the latest and the earliest (a report)
+BRANCH_CLOCK = clk_core
+.PHONY: clock-branches
+clock-branches:
+	mkdir -p $(BUILD)/reports
+	BRANCH_DB=$(SKEW_DB) BRANCH_SPEF="$(SKEW_SPEF)" BRANCH_CLOCK=$(BRANCH_CLOCK) $(OPENROAD) scripts/clock_branches.tcl 2>&1 \
+		| grep -v '^\[WARNING STA-11[14]' | tee $(BUILD)/reports/clock_branches_$(BRANCH_CLOCK)_$(basename $(notdir $(SKEW_DB))).log; \
+		test $${PIPESTATUS[0]} -eq 0
+
 # an SDC without the decoder clock leaves that clock's pins without an arrival; a slew bar of 1 ps
 # fails on the clock gates' pins
 clock-skew-bad:

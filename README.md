@@ -185,7 +185,7 @@ apt when it is missing.
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
 | `make formal`, `make bench-claims` | the proofs and the in-design bench behind the surviving mutants |
 | `make cts route final gds` | clock tree, routing, final database and GDS from the placed database |
-| `make report`, `make clock-skew` | OpenRCX extraction of the final database with slack, paths and limits; skew and insertion delay of each clock |
+| `make report`, `make clock-skew`, `make clock-branches` | OpenRCX extraction of the final database with slack, paths and limits; skew and insertion delay of each clock; a report of where a clock's early and late pins hang (arrivals by clock gate, the tree cells ahead of the latest pins, gate clock-pin slews at SS and TT) |
 | `make eco` | the post-route ECO stage on the routed database, part of the flow before fill; its check and repair rounds follow as `build/slrx/5_eco_fix.odb` |
 | `make kit-update`, `make kit-margin` | the kit update's patched layer RC, extraction rules and banned list under `build/`; the margin study |
 | `make eco-kit`, `make check-changes`, `make check-banned` | the kit-update ECO on the frozen final database (`doc/kit_update.rst`); its changed-instance share with macros and special wiring, and the banned count of its netlist |
