@@ -156,7 +156,8 @@ are marked so.
      - minor
      - A small picture of the placed or routed layout with cells, macros and pins drawn
        and the signal wires left out.
-     - not run yet
+     - ``flow/picture.tcl`` and ``scripts/layout_image.py``, run by the final stage; the README's picture
+       (``runs/slrx_rel11d_eco.png``, run rel11-d)
    * - R12
      - The stitcher orders scan flops by domain, so chain 0 ends on a ``clk_dec`` flop and
        chain 15 on a ``clk_reg`` flop, and both mode SDCs time ``scan_out[0]`` and
@@ -260,7 +261,7 @@ was reviewed before the RTL change (R20 to R24). The RTL change itself (commits 
 75103b9) was then given to one reviewer with no part in it, with the requirements, the plan and
 the review above (R25 to R31). The reworked clock tree stage and the post-route clock pin split
 were given to another reviewer with no part in them, who read the scripts and ran the tree stage
-and timing on its databases, without routing (R32 to R39). Runs that do not exist yet are marked so.
+and timing on its databases, without routing (R32 to R39).
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +410,8 @@ and timing on its databases, without routing (R32 to R39). Runs that do not exis
      - None in release 1.1: the post-route split leaves the frozen gate pins well under 55 ps
        (36.8 ps at most in rel11-d), so the ECO's 3 to 4 ps rise stays under the bar. A gate over 55 ps in the ECO fails
        ``make signoff-eco``, which is the intended order of bars (R24).
-     - run rel11-d, ``make clock-skew`` on the frozen final database; the ECO's is not run yet
+     - run rel11-d, ``make clock-skew`` on the frozen final database (gate pins at most 36.8 ps at
+       TT) and on the ECO's at the raised rules (at most 39.2 ps, a rise of 2.4 ps)
    * - R36
      - The frozen and the ECO's ``make clock-skew`` write the same log
        (``build/slrx/reports/clock_skew_6_final.log``), so after ``make signoff`` only the

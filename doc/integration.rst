@@ -230,10 +230,9 @@ changed: the ECO's sign-off keeps pins, pin order and outline as frozen.
 Release 1.1 at the ports
 ========================
 
-From ``ports.txt`` of the hand-off views of run rel11-c (``runs/rel11c.rst``): ``make handoff``
-on its frozen final database and ``make handoff-eco`` on its kit-update ECO, each ending ``PASS
-handoff: 11 views``, and of ``make handoff`` on run rel11-d's frozen final database
-(``runs/rel11d.rst``, ``PASS handoff: 11 views``), whose ECO has not been run. Figures as in the
+From ``ports.txt`` of the hand-off views of runs rel11-c (``runs/rel11c.rst``) and rel11-d
+(``runs/rel11d.rst``, release 1.1): ``make handoff`` on each frozen final database and ``make
+handoff-eco`` on each kit-update ECO, each ending ``PASS handoff: 11 views``. Figures as in the
 table above (ps, fF, 5 fF output load).
 
 .. list-table::
@@ -244,66 +243,76 @@ table above (ps, fF, 5 fF output load).
      - frozen (rel11-c)
      - ECO (rel11-c)
      - frozen (rel11-d)
+     - ECO (rel11-d)
    * - clk_core insertion delay, SS / FF
      - 233.3-369.0 / 143.9-226.6
      - 268.1-462.5 / 175.3-265.8
      - 278.0-474.1 / 182.1-272.5
      - 277.7-424.2 / 169.8-244.5
+     - 286.7-430.2 / 171.9-246.0
    * - clk_dec insertion delay, SS
      - 152.2-194.9
      - 154.3-195.0
      - 155.7-195.9
      - 155.8-202.6
+     - 157.3-204.5
    * - clk_reg insertion delay, SS
      - 112.2-136.1
      - 111.7-136.0
      - 112.1-136.9
      - 111.9-136.5
+     - 112.2-137.2
    * - ``eg_desc_tdata`` clock to output, SS / FF
      - 409.2-649.0 / 240.9-352.7
      - 479.7-586.8 / 285.0-328.4
      - 490.8-600.3 / 291.9-335.9
      - 465.7-566.3 / 276.4-316.2
+     - 474.4-580.6 / 282.0-324.3
    * - ``eg_tdata`` clock to output, SS
      - 481.9-512.3
      - 525.4-550.9
      - 536.7-565.4
      - 501.4-526.4
+     - 509.1-534.3
    * - ``eg_tready`` setup / hold, SS
      - 233.4 / 149.9
      - 145.9 / 232.7
      - 158.5 / 250.4
      - 230.6 / 218.7
+     - 246.2 / 222.0
    * - ``eg_desc_tready`` setup / hold, SS
      - 245.9 / 188.7
      - 194.6 / 263.0
      - 193.1 / 267.5
      - 212.4 / 201.9
+     - 229.1 / 211.2
    * - ``in_tvalid`` setup / hold, SS
      - 494.5 / 5.2
      - 419.5 / 50.2
      - 456.9 / 57.5
      - 416.2 / 49.3
+     - 450.2 / 57.5
    * - ``in_tdata`` setup / hold, SS; pin capacitance
      - 63.7 / 93.5; 7.50
      - 70.7 / 93.0; 7.50
      - 69.6 / 94.4; 8.59
      - 79.7 / 102.5; 7.01
+     - 79.2 / 104.4; 8.12
    * - ``scan_out`` (clk_core) clock to output, SS; pin capacitance
      - 399.8-450.2; 29.61
      - 458.2-564.8; 36.21
      - 465.6-588.7; 35.31
      - 424.8-520.0; 44.57
+     - 435.7-539.6; 51.17
 
-Release 1.1's clk_core tree arrives later (up to 462.5 ps at SS in the frozen views against
-369.0 ps), because the SRAM and register clock gates lengthen the gated branches and the
-free registers' tree is padded to match. ``eg_tdata`` leaves up to 44 ps later and the
-fastest ``eg_desc_tdata`` bit 70 ps later, and the ready inputs need up to 83 ps more hold at
-SS, while their setup falls by as much. A
-chip top built on release 1.0's views must be timed again on 1.1's. With the reworked tree of
-rel11-d the latest clk_core arrival falls back to 424.2 ps at SS (55 ps over release 1.0's),
-``eg_tdata`` leaves 14 to 20 ps later than in release 1.0, and the ready inputs need 13 to 69 ps
-more hold than in release 1.0.
+Release 1.1's views are run rel11-d's. Its clk_core tree arrives later than release 1.0's
+(latest 424.2 ps at SS in the frozen views and 430.2 ps in the ECO's, against 369.0 ps),
+because the SRAM and register clock gates lengthen the gated branches and the free registers'
+tree is padded to match. Against release 1.0's frozen views, ``eg_tdata`` leaves 14 to 20 ps
+later, the ready inputs need 13 to 69 ps more hold at SS, and ``eg_desc_tready``'s setup falls
+by 34 ps; the ECO's views are a further 7 to 14 ps later at the data outputs. A chip top built on
+release 1.0's views must be timed again on 1.1's. Run rel11-c's columns are the tree that
+release 1.1 first had (up to 462.5 ps), kept as a record.
 
 Resets
 ======

@@ -163,44 +163,47 @@ routing check does not report (README, open items).
 Release 1.1
 ===========
 
-Run rel11-c (``runs/rel11c.rst``) applied the update to release 1.1's frozen design (SRAM and
-register clock gates, 27.47 mW). It replaced 18,712 banned instances and started from
--30.8 ps of setup at SS with 105 slew and capacitance misses, against release-1's -78.2 ps and
-155; why the start is nearer closure than release 1.0's was not analysed. The first pass no longer removes buffers (GRT-0703 stopped it once), and the
-third pass repeats its rounds until the setup slack with unchanged nets extracted reaches 10 ps.
+Run rel11-d (``runs/rel11d.rst``) applied the update to release 1.1's frozen design (SRAM and
+register clock gates, reworked clock tree, 27.11 mW). It replaced 18,714 banned instances and
+started from -49.7 ps of setup at SS with 99 slew and capacitance misses, against release-1's
+-78.2 ps and 155; why the start is nearer closure than release 1.0's was not analysed. The first
+pass does not remove buffers (GRT-0703 stopped it once, in run rel11-c), and the third pass
+repeats its rounds until the setup slack with unchanged nets extracted reaches 10 ps. Run
+rel11-c had applied the same stages to rel11-c's frozen design (-30.8 ps at the start, +11.5 ps
+signed off, 27.88 mW; ``runs/rel11c.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before the update (rel11-c, frozen)
-     - update applied, no repair (rel11-c, ECO start)
-     - after the ECO (rel11-c, ECO)
+     - before the update (rel11-d, frozen)
+     - update applied, no repair (rel11-d, ECO start)
+     - after the ECO (rel11-d, ECO)
    * - setup WNS / TNS at SS
-     - +19.7 / 0 ps
-     - -30.8 / -367.5 ps
-     - +11.5 ps / 0 (sign-off worst over the corners)
+     - +26.2 / 0 ps
+     - -49.7 / -378.1 ps
+     - +8.9 ps / 0 (sign-off worst over the corners)
    * - hold WNS at SS / FF
-     - +15.4 / +1.5 ps
-     - +14.4 / -0.9 ps
-     - +18.7 / +6.0 ps (sign-off worst: +6.02 ps at FF)
+     - +19.4 / +3.1 ps
+     - +12.4 / -4.2 ps
+     - +24.3 / +5.5 ps (sign-off worst: +5.46 ps at FF)
    * - signal slew and capacitance misses
      - none
-     - 105 pins or nets at SS or FF
+     - 99 pins or nets at SS or FF
      - none (sign-off electrical)
    * - clock-pin slew at TT
-     - 37.5 ps (limit 55 ps)
+     - 21.6 ps on registers, 36.8 ps on gates (limit 55 ps)
      - not timed
-     - 36.2 ps (limit 60 ps); the tree was left as frozen
+     - 24.2 ps on registers (limit 60 ps), 39.2 ps on gates; the tree was left as frozen
    * - power at the workload run (goal at most 34.0 mW)
-     - 27.47 mW
+     - 27.11 mW
      -
-     - 27.88 mW
+     - 27.52 mW
    * - changed instances against the frozen database, replacements left out
      -
      -
-     - 0.39% (224 of 57,764: 107 resized, 117 added), limit under 10%; macros and special wiring as frozen
+     - 0.38% (220 of 57,527: 101 resized, 119 added), limit under 10%; macros and special wiring as frozen
 
-The ECO's sign-off at the raised rules (``make signoff-eco SIGNOFF_FLAGS="--record -j 8"``)
-gives **SIGNOFF PASS slrx_eco: 29 passed**, and ``make check-banned`` finds 0 banned of 58,889
-instances.
+The ECO's sign-off at the raised rules (``make signoff-eco SIGNOFF_FLAGS="--record -j 8"``, part
+of ``make signoff``) gives **SIGNOFF PASS slrx_eco: 29 passed**, and ``make check-banned`` finds
+0 banned of 58,654 instances.

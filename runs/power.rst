@@ -99,8 +99,12 @@ sign-off gave **27.473 mW**; it failed on slack and clock slew, so the figure is
      - rel11-b instances
      - rel11-d (mW)
      - rel11-d instances
+     - rel11-d ECO (mW)
+     - rel11-d ECO instances
    * - SRAMs, the limits' added power
      - 16.00
+     - 16.00
+     - 8
      - 16.00
      - 8
      - 16.00
@@ -111,11 +115,15 @@ sign-off gave **27.473 mW**; it failed on slack and clock slew, so the figure is
      - 8
      - 4.15
      - 8
+     - 4.16
+     - 8
    * - flops and latches
      - 3.53
      - 2.20
      - 11,891
      - 2.20
+     - 11,891
+     - 2.22
      - 11,891
    * - clock tree buffers
      - 3.66
@@ -123,9 +131,13 @@ sign-off gave **27.473 mW**; it failed on slack and clock slew, so the figure is
      - 1,873
      - 2.53
      - 1,819
+     - 2.59
+     - 1,819
    * - clock gates
      - 0.08
      - 0.12
+     - 220
+     - 0.13
      - 220
      - 0.13
      - 220
@@ -135,17 +147,23 @@ sign-off gave **27.473 mW**; it failed on slack and clock slew, so the figure is
      - 15,059
      - 0.97
      - 14,887
+     - 1.09
+     - 15,032
    * - logic
      - 1.15
      - 1.15
      - 28,707
      - 1.14
      - 28,702
+     - 1.35
+     - 29,692
    * - total
      - 44.97
      - 27.47
      -
      - 27.11
+     -
+     - 27.52
      -
 
 The selects' duties are the same in both runs, as the bench and the workload are the same. The
@@ -156,4 +174,7 @@ gates rose by 0.04 mW, with 45 more gates and clones than base-1. How the 0.78 m
 splits between the new gated branches and the rest of the rebuilt tree was not measured.
 Run rel11-d (``runs/rel11d.rst``), with the reworked tree stage and the post-route gate splits,
 has 54 fewer clock tree buffers than rel11-b, and they draw 0.35 mW less; the other parts are
-within 0.01 mW of rel11-b's.
+within 0.01 mW of rel11-b's. Its kit-update ECO (``make power-table`` on the ECO's sign-off, the
+raised rules) draws 27.52 mW, 0.41 mW more than the frozen design: 0.21 mW in the logic and 0.12 mW in the
+other buffers, whose counts the update's two-cell replacements and the ECO's repairs raised, and
+0.06 mW in the tree buffers, whose cells are as frozen, at the raised rules.

@@ -1,6 +1,6 @@
-=================================================================
-Run rel11-d: release 1.1's frozen design from a clean checkout
-=================================================================
+=====================================================================
+Run rel11-d: release 1.1's frozen design and kit-update ECO
+=====================================================================
 
 Run rel11-d is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a clean checkout of 8940165 with
 an empty build folder, started 2026-12-25 22:31 UTC on the 15-core AMD EPYC machine (family 23,
@@ -8,11 +8,16 @@ model 49, FMA and AVX2, no AVX-512; ``build/slrx/lscpu.txt``). It is the first r
 the reworked tree stage (``runs/clock_tree.rst``). Its first frozen sign-off failed, the
 post-route stage was changed (5a05063, 74921a7, 731c1b4), and make ran the stages from the first
 post-route pass on again in the same build folder, with the outputs of those stages deleted
-first. The stages before the first post-route pass read none of the changed files. The kit-update
-ECO of this frozen design has not been run, so ``runs/signoff.csv``'s ``slrx_eco`` rows are still
-rel11-c's.
+first. The stages before the first post-route pass read none of the changed files. After the
+frozen design was signed off, the checkout was brought to baa8fdf (documents, a comment in
+``eco/eco.mk`` and the probe of ``make kit-check-bad``, none of them read by a stage) and
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` was run once more in the same build folder
+(2026-12-26 04:47 to 08:08 UTC, exit status 0). Make found the frozen design up to date, signed
+it off again, and built and signed off its kit-update ECO ("Kit-update ECO" below).
 
 .. image:: slrx_rel11d.png
+
+Layout of the frozen design. The ECO's is ``slrx_rel11d_eco.png``.
 
 Up to detailed routing
 ======================
@@ -182,11 +187,106 @@ The gate splits add a BUFx12 delay in front of 17 gates, which raises clk_core's
 (``u_egress.data_entry[3]``). The tree is still 35.7 ps tighter than rel11-c's, with 54 fewer
 buffers and 27 ps less maximum insertion delay, but its skew is 8 ps over release 1.0's.
 
+Kit-update ECO
+==============
+
+The second ``make signoff`` run re-ran the frozen sign-off, with the same verdict and figures
+(**SIGNOFF PASS slrx: 29 passed**, the same ``slrx`` rows in ``runs/signoff.csv``) and every own
+script passing, in 24 minutes. It then ran ``make signoff-eco``: the kit update on the frozen
+final database in ``build/slrx/eco``, to GDS in 2 h 33 min, and its sign-off and own scripts in
+24 minutes.
+
+.. image:: slrx_rel11d_eco.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - start (``eco/kit_start.tcl``)
+     - 18,714 banned instances replaced, 1,016 of them re-expressed with two cells, 25,503
+       extra sites (371.8 um2); 16,454 instances new, replaced or moved, 31,250 nets to route
+       again
+   * - first pass (``flow/eco.tcl``, frozen tree kept)
+     - start: setup -49.7 ps (TNS -378.1 ps) at SS, hold -4.2 ps at FF, 99 slew and
+       capacitance misses (rel11-c: -30.8 ps, 105 misses); two rounds, +6.0 ps read with
+       unchanged nets extracted; 40 cells added, 21 resized, 5 swaps in place
+   * - whole-die route (``eco/kit_route.sh``)
+     - 28,477 nets lose their wires and keep their guides, 59,807 nets routed to 0 markers in
+       4,712 s (78.5 min); extracted: setup -27.5 ps (TNS -531.1 ps) at SS, hold +5.0 ps at FF
+   * - second pass (``5_post``)
+     - 63 misses at the start; one round, +2.9 ps read with unchanged nets extracted;
+       65 cells added, 29 resized, 9 swaps in place; 212 nets routed, 11 markers after try 1
+       (783 s), 0 after try 2 (114 s); extracted: setup -9.4 ps at SS, hold +4.5 ps at FF
+   * - third pass (``5_post2``, 25 ps margin)
+     - +23.2 ps read with unchanged nets extracted after round 1; 14 cells added, 21 resized,
+       27 swaps in place; 86 nets routed, 0 markers (194 s); extracted: setup +9.1 ps at SS,
+       hold +5.5 ps at FF
+   * - check rounds
+     - round 1: 863 markers over the die, 11 between a held-pass net or changed cell and
+       another net, 6 of them real (4 corner spacing, 2 shorts on M2 and M3) and 5 at work-box
+       edges; 879 nets routed with the neighbours not held, 1 marker (1,286 s), its 2 nets
+       routed again, 0 markers (78 s); then +9.2 ps at SS and hold +5.5 ps at FF. Round 2: 860
+       markers, 12 candidates, all at work-box edges, so the stage ended
+
+The ECO's sign-off at the raised rules (``signoff run signoff/slrx_eco.toml --record -j 8``)
+gave **SIGNOFF PASS slrx_eco: 29 passed** (not applicable: antenna, rebuilt, levels, faults,
+record; frozen keeps pins, pin order, outline and clock tree) and wrote the ``slrx_eco`` rows of
+``runs/signoff.csv``: setup +8.9 ps at SS, hold +5.46 ps at FF, worst register clock-pin slew
+24.2 ps at TT, IR drop 0.76%, power 27.52 mW at the workload run (goal at most 34.0 mW,
+release 1.0's ECO 45.40 mW), 424,835 um of wire and 8,660.6 um2 of cells. The own scripts of the
+same make run all passed: ``make check-banned`` 0 banned of 58,654 instances, ``make
+check-changes`` 220 of 57,527 frozen instances changed (0.38%: 101 resized, 119 added, none moved
+or removed; 18,714 replacements left out; special wiring and macros as frozen), ``make
+check-scan`` 16 of 16 chains, ``make check-targets`` SLVT 10.44% and 64.58% final, ``make
+power-table`` 27.52 mW in all, ``make eco-kit-report`` +9.2 ps at SS and +5.5 ps at FF with no
+endpoint below zero, and ``make clock-skew`` at the raised rules: clk_core 324.2 / 355.0 /
+429.7 ps of insertion delay and 105.5 ps of skew at SS, the gates' and macros' clock pins at most
+39.2 ps at TT (frozen 36.8 ps), clk_dec 27.3 ps of skew.
+
+The power table by part (``make power-table`` on the ECO): SRAMs 16.00 mW added and 4.16 mW
+from Liberty, flops and latches 2.22 mW, clock tree buffers 2.59 mW, clock gates 0.13 mW, other
+buffers and inverters 1.09 mW, logic 1.35 mW, 27.52 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel11-d, ECO
+     - rel11-c, ECO
+     - release 1.0, ECO (release-1)
+   * - setup at SS, extracted at the raised rules
+     - +8.9 ps
+     - +11.5 ps
+     - +12.0 ps
+   * - hold at FF
+     - +5.46 ps
+     - +6.02 ps
+     - +5.68 ps
+   * - power at the workload run
+     - 27.52 mW
+     - 27.88 mW
+     - 45.40 mW
+   * - worst register clock-pin slew at TT
+     - 24.2 ps
+     - 36.2 ps
+     - 50.4 ps
+   * - clk_core insertion delay min / max and skew at SS
+     - 324.2 / 429.7 ps, 105.5 ps
+     - 317.1 / 461.0 ps, 143.9 ps
+     - 277.2 / 379.4 ps, 102.2 ps
+   * - changed instances, replacements left out
+     - 0.38% (220 of 57,527)
+     - 0.39% (224 of 57,764)
+     - 0.42% (239 of 57,543)
+   * - banned instances
+     - 0 of 58,654
+     - 0 of 58,889
+     - 0 of 58,647
+
 What was not run
 ================
 
-- The kit-update ECO on this frozen database (``make signoff-eco``), so ``runs/signoff.csv``'s
-  ``slrx_eco`` rows, the ECO's figures in the README and ``doc/kit_update.rst`` are rel11-c's.
 - ``make kit-check-bad`` with its second bad case. In a first form (a scan flop given its
   three-times drive in place) the check found no marker between a net and the flop, and the
   target failed; the first bad case (a cell moved into its neighbour) passed with the new check,

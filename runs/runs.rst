@@ -273,6 +273,17 @@ standard-cell area; utilization counts cells and macros over the core.
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 8,270 um2 of cells, 31,175.5 um2 die
+   * - rel11-d ECO
+     - baa8fdf (same stage scripts as 5b0b245); rel11-d's frozen database
+     - ``make signoff`` again in the same folder: frozen sign-off repeated (29 passed), kit update
+       to GDS, raised rules: SIGNOFF PASS slrx_eco (29 passed), recorded; power 27.520 mW; 0.38%
+       of instances changed; every own script passes
+     - +8.9
+     - 0
+     - +24.3 slow, +5.46 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,661 um2 of cells, 31,175.5 um2 die
 
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
@@ -325,6 +336,9 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - rel11-d
      - 314.1 / 344.3 / 420.1
      - 106.0
+   * - rel11-d, kit-update ECO, raised rules
+     - 324.2 / 355.0 / 429.7
+     - 105.5
    * - release-1, kit-update ECO, raised rules
      - 277.2 / 323.8 / 379.4
      - 102.2
@@ -350,9 +364,9 @@ route-2 to route-4, ``slrx_route6.png`` the final layout of route-6 after its EC
 those of release-1's frozen design and ECO. For release 1.1, ``power.rst`` holds the power by
 part of base-1 (release 1.0 rebuilt) and rel11-b, ``rel11b.rst`` and ``slrx_rel11b.png`` run
 rel11-b, ``rel11c.rst``, ``slrx_rel11c.png`` and ``slrx_rel11c_eco.png`` run rel11-c, ``rel11d.rst`` and
-``slrx_rel11d.png`` run rel11-d (the frozen design from a clean checkout), ``clock_tree.rst`` the tree-stage trials, ``v1_libm.rst`` the machine-dependence
+``slrx_rel11d.png`` and ``slrx_rel11d_eco.png`` run rel11-d (release 1.1's frozen design from a clean checkout and its kit-update ECO), ``clock_tree.rst`` the tree-stage trials, ``v1_libm.rst`` the machine-dependence
 experiments and ``v2_check.rst`` the check rounds' marker classes. The
 post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5, kit-6 and kit-7 and the
 release-bar run on route-6 are in ``eco.rst``, with trial kit-8 (the whole ECO again by one make
 command at 2bc563c, final DEF and netlist byte-identical to kit-7's), and ``slrx_kit6.png`` is kit-6's final layout (kit-7's is the
-same picture); ``signoff.csv`` holds the figures of release-1's two sign-offs.
+same picture); ``signoff.csv`` holds the figures of rel11-d's two sign-offs (release 1.1).

@@ -7,12 +7,39 @@ in a 16 KiB cell buffer, deciphers PDCP PDUs with 128-NEA2 and delivers them to 
 PDCP/host fabric with a descriptor. It is one flat block on ASAP7 with eight SRAM macros,
 clocked at 860.16 MHz, with a decoder clock of 491.52 MHz and a 100 MHz register port.
 
-![layout of the kit-update ECO of run release-1](runs/slrx_release1_eco.png)
+![layout of the kit-update ECO of run rel11-d](runs/slrx_rel11d_eco.png)
 
-Final layout of release 1.0's kit-update ECO (run release-1), the design to integrate: cells
-by kind, the eight macros along the south edge and the signal pins on the west (ingress), east
+Final layout of release 1.1's kit-update ECO (run rel11-d), the design to integrate: cells by
+kind, the eight macros along the south edge and the signal pins on the west (ingress), east
 (egress) and north (register port, clock and test) edges; wires are left out. The frozen
-design's layout is `runs/slrx_release1.png`.
+design's layout is `runs/slrx_rel11d.png`; release 1.0's are `runs/slrx_release1.png` and
+`runs/slrx_release1_eco.png`.
+
+**Status: release 1.1 is commit baa8fdf, release 1.0 is commit 1291b53.**
+
+Release 1.1 (power recovery) draws 27.11 mW in the frozen design and 27.52 mW after the
+kit-update ECO at the bench's workload run, against 44.97 and 45.40 mW in release 1.0 and the
+specification's goal of at most 34.0 mW, at the same function, timing targets and outline. Its
+databases are those of run rel11-d (`runs/rel11d.rst`), on the 15-core AMD EPYC machine
+(`lscpu` in the run record):
+
+- the frozen design to GDS, **SIGNOFF PASS slrx: 29 passed** (`signoff run signoff/slrx.toml
+  --record`), every own script of `make signoff` passing, `signoff/pending` empty; `--release`
+  gives **SIGNOFF PASS slrx: 30 passed** and `make handoff` `PASS handoff: 11 views`;
+- the kit-update ECO on that frozen final database to GDS, **SIGNOFF PASS slrx_eco: 29 passed**
+  at the raised extraction rules (`signoff run signoff/slrx_eco.toml --record`), every own
+  script of the ECO passing (0 banned of 58,654 instances, 0.38% of the frozen instances
+  changed); `--release` gives **SIGNOFF PASS slrx_eco: 30 passed** and `make handoff-eco`
+  `PASS handoff: 11 views`.
+
+Both sign-offs' figures are in `runs/signoff.csv`. How the databases were built: `make signoff
+SIGNOFF_FLAGS="--record -j 8"` on a clean checkout of 8940165 built the frozen design to
+detailed routing; its first sign-off failed, the post-route stage was fixed (5a05063 to
+731c1b4), and make re-made the stages from the first post-route pass on in the same build folder.
+A second `make signoff SIGNOFF_FLAGS="--record -j 8"` at baa8fdf in that folder (2026-12-26
+04:47 to 08:08 UTC, exit status 0) found the frozen design up to date, signed it off again, and
+built and signed off the ECO. The stages to detailed routing read no file that changed between
+8940165 and baa8fdf. A single `make signoff` from a clean checkout of baa8fdf has not been run.
 
 **Status: release 1.0 is commit 1291b53.** Run release-1 (`runs/release1.rst`) rebuilt both
 designs from a clean checkout of that commit with one `make signoff SIGNOFF_FLAGS="--record -j 8"`
@@ -33,11 +60,11 @@ The frozen design of release-1 is the one that the ECO started from; earlier sig
 databases (rebuild-1, and rebuild-2 with its check rounds) and ECOs (kit-7) came from earlier
 commits or machines and are kept in `runs/` as records.
 
-**Release 1.1 (power recovery) is under way and not released.** The specification's limits now
-carry a goal of at most 34.0 mW at the workload run for both designs. Release 1.0 draws 44.97 mW
-(run base-1, a rebuild of release 1.0 that reproduced release-1's databases, `runs/power.rst`),
-35.6 mW of it in the eight SRAMs, whose views charge their clock pins on every edge while their
-selects are high in 16.5% of the workload's cycles on average. The changes so far:
+**Release 1.1's changes.** The specification's limits carry a goal of at most 34.0 mW at the
+workload run for both designs. Release 1.0 draws 44.97 mW (run base-1, a rebuild of release 1.0
+that reproduced release-1's databases, `runs/power.rst`), 35.6 mW of it in the eight SRAMs,
+whose views charge their clock pins on every edge while their selects are high in 16.5% of the
+workload's cycles on average. Release 1.1 changes:
 
 - each SRAM wrapper gates its macro's clock with an ICGx5 opened by the macro's own select, placed
   at the macro's clock pin and hung on the clock tree one gate delay ahead of the register leaves
@@ -48,44 +75,37 @@ selects are high in 16.5% of the workload's cycles on average. The changes so fa
 - proofs that every gate gives its macro an edge for every selected or test-mode clock rise and
   none otherwise, and is open whenever its registers load or reset, each failing on broken
   copies (`make formal`, `make formal-bad`); all twelve bench runs pass unchanged;
-- the check rounds of the post-route stages classify each marker between a held-pass net and
-  another as real or as a work-box edge marker, and stop on a real one that stays
-  (`eco/kit_check.tcl`, `eco/kit_fix_route.sh`);
+- a reworked clock tree stage: the gates' tree in clusters, long leaves split beside their
+  driver, late gates moved up the tree and early ones sharing balance buffers
+  (`flow/cts.tcl`, `flow/clock_leaves.tcl`, `flow/clock_balance.tcl`, `runs/clock_tree.rst`);
+- the check rounds of the post-route stages classify each marker between a held-pass net (or a
+  cell that a pass changed) and another net as real or as a work-box edge marker, and stop on a
+  real one that stays (`eco/kit_check.tcl`, `eco/kit_fix_route.sh`);
 - every tool runs with the C library's SSE2 code paths, and `make signoff` records `lscpu`
   (`runs/v1_libm.rst`);
-- the post-route stage puts register clock pins over 50 ps at SS behind a BUFx12 at their
-  centre (in the frozen flow only, since the kit update keeps the frozen tree), runs a second
-  pass with a 25 ps setup margin on the first pass's routed database, and no pass removes a
-  buffer (`flow/eco.tcl`, `eco/eco.mk`).
+- the post-route stage puts register and clock-gate clock pins over 50 ps at SS behind a BUFx12
+  for each group of pins within 15 um (in the frozen flow only, since the kit update keeps the
+  frozen tree), runs a second pass with a 25 ps setup margin on the first pass's routed
+  database, and no pass removes a buffer (`flow/eco.tcl`, `eco/eco.mk`).
 
-Run rel11-b (`runs/rel11b.rst`) built the frozen design with the RTL and tree changes from an
-empty build folder and missed setup by 14.0 ps at one endpoint, with 9 register clock pins over
-the 55 ps bar at TT (worst 64.69 ps). Run rel11-c (`runs/rel11c.rst`) took rel11-b's routed
-database through a new post-route stage and then through the kit update, and both designs passed
-their sign-offs and `--release` runs (frozen: +19.7 ps, hold +1.48 ps at FF, 27.47 mW; ECO:
-**SIGNOFF PASS slrx_eco: 29 passed**, +11.5 ps, hold +6.02 ps, 27.88 mW, 0 banned, 0.39%
-changed).
+Runs on the way (`runs/runs.rst`): rel11-b built the frozen design with the RTL and tree changes
+and missed setup by 14.0 ps at one endpoint, with 9 register clock pins over the 55 ps bar at
+TT. Rel11-c took rel11-b's routed database through a new post-route stage and the kit update,
+and both designs passed (frozen 27.47 mW, ECO 27.88 mW), on rel11-b's tree (141.7 ps of clk_core
+skew). Rel11-d built the reworked tree; its first frozen sign-off failed routing and LVS, on two
+nets shorted to a flop that a post-route pass had resized and moved, and `make clock-skew`
+failed on an SRAM gate at 72.3 ps at TT, which led to the gate-pin split and the net-to-cell
+markers of the check rounds above.
 
-Run rel11-d (`runs/rel11d.rst`) is `make signoff SIGNOFF_FLAGS="--record -j 8"` on a clean
-checkout of 8940165, the first routed build of the reworked tree stage. Its first frozen
-sign-off failed routing and LVS, on two nets shorted to a flop that a post-route pass had
-resized and moved, and `make clock-skew` failed on an SRAM gate at 72.3 ps at TT. The
-post-route stage now splits clock gate pins over 50 ps at SS as it does register pins, with a
-buffer for each group of pins within 15 um, and its check rounds take markers between a net and
-a cell that a pass changed. Make then ran the stages from the first post-route pass on again:
+Release 1.1's figures (run rel11-d):
 
-- frozen design: **SIGNOFF PASS slrx: 29 passed** (`--record`, in `runs/signoff.csv`); setup
-  +26.2 ps at SS, hold +3.1 ps at FF, worst clock-pin slew at TT 21.6 ps on registers and
-  36.8 ps on gates, **27.11 mW** at the workload run (goal at most 34.0 mW, release 1.0:
-  44.97 mW); every own script of `make signoff` passes; `--release` gives **SIGNOFF PASS slrx:
-  30 passed** and `make handoff` `PASS handoff: 11 views`;
-- clk_core at SS: skew 106.0 ps, insertion delay 314.1 to 420.1 ps, 1,641 tree buffers
-  (rel11-c: 141.7 ps, 305.5 to 447.2 ps, 1,695; release 1.0: 97.9 ps, 270.3 to 368.2 ps,
-  1,545).
-
-The kit-update ECO of rel11-d's frozen design has not been run, so the ECO's figures and the
-`slrx_eco` rows of `runs/signoff.csv` are rel11-c's. `signoff/pending` is empty. Release 1.1 is
-not yet named, because its two databases do not yet come from one build.
+- frozen design: setup +26.2 ps at SS, hold +3.1 ps at FF, worst clock-pin slew at TT 21.6 ps on
+  registers and 36.8 ps on gates, **27.11 mW** at the workload run;
+- kit-update ECO at the raised rules: setup +8.9 ps at SS, hold +5.46 ps at FF, 24.2 ps on
+  registers and 39.2 ps on gates at TT, **27.52 mW**, 0 banned, 0.38% changed;
+- clk_core at SS: skew 106.0 ps, insertion delay 314.1 to 420.1 ps, 1,641 tree buffers (ECO:
+  105.5 ps, 324.2 to 429.7 ps; rel11-c: 141.7 ps, 305.5 to 447.2 ps, 1,695; release 1.0:
+  97.9 ps, 270.3 to 368.2 ps, 1,545), see the open items.
 
 **RTL freeze.** The outline is frozen: core 217.728 x 136.080 um (29,628.4 um2), die
 222.048 x 140.400 um (31,175.5 um2), fixed at RTL freeze from 56% utilization. One RTL change
@@ -131,17 +151,21 @@ extraction rules), or, where a make target is named, from that target in the sam
 | banned cells after the kit update | 0 | 18,935 in release-1's frozen final database (17,118 RVT, 232 LVT, 1,585 SLVT one-third drives; no SLVT scan flop) | 0 of 58,647 instances in the ECO's final netlist (`make check-banned`) |
 | changed instances in the ECO | under 10% | | 0.42% (239 of 57,543: 108 resized, 131 added, none moved or removed; 18,935 replacements left out); macros and special wiring as frozen (`make check-changes` on the final database) |
 
-Release 1.1's figures so far, beside release 1.0's:
+Release 1.1's figures beside release 1.0's, each from its release run's sign-offs and make
+targets:
 
-| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-d, signed off) | release 1.0, ECO (release-1) | release 1.1, ECO (rel11-c, on rel11-c's frozen design, signed off) |
+| figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-d) | release 1.0, ECO (release-1) | release 1.1, ECO (rel11-d) |
 |---|---|---|---|---|
-| power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.11 mW | 45.40 mW | 27.88 mW |
-| setup at SS, extracted | +25.2 ps | +26.2 ps (rel11-c: +19.7 ps) | +12.0 ps | +11.5 ps |
-| hold at FF | +8.28 ps | +3.1 ps | +5.68 ps | +6.02 ps |
-| worst register clock-pin slew at TT | 42.3 ps | 21.6 ps (rel11-c: 37.5 ps) | 50.4 ps | 36.2 ps |
-| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 314.1 to 420.1 ps, 106.0 ps | 277.2 to 379.4 ps, 102.2 ps | 317.1 to 461.0 ps, 143.9 ps at the raised rules |
+| power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.11 mW | 45.40 mW | 27.52 mW |
+| setup at SS, extracted | +25.2 ps | +26.2 ps | +12.0 ps | +8.9 ps |
+| hold at FF | +8.28 ps | +3.1 ps | +5.68 ps | +5.46 ps |
+| worst register clock-pin slew at TT | 42.3 ps | 21.6 ps | 50.4 ps | 24.2 ps |
+| worst clock-gate clock-pin slew at TT (`make clock-skew`) | | 36.8 ps | | 39.2 ps |
+| clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 314.1 to 420.1 ps, 106.0 ps | 277.2 to 379.4 ps, 102.2 ps | 324.2 to 429.7 ps, 105.5 ps at the raised rules |
 | clk_core tree buffers and inverters | 1,545 (base-1, tree stage) | 1,641 | as frozen | as frozen |
-| changed instances in the ECO | | | 0.42% | 0.39% |
+| cell area, wire length | 8,248.1 um2, 412,602 um | 8,269.7 um2, 420,581 um | 8,635 um2 | 8,660.6 um2, 424,835 um |
+| banned instances after the kit update | | | 0 of 58,647 | 0 of 58,654 |
+| changed instances in the ECO | | | 0.42% | 0.38% (220 of 57,527) |
 
 The kit-update margin study (`runs/kit_margin.rst`, run kit-1 on route-3's database) shows
 what the update costs before any repair: setup at SS falls by about 56 ps and 240 endpoints
@@ -207,7 +231,9 @@ A release is `make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout,
 `signoff run signoff/slrx.toml --release` and `signoff run signoff/slrx_eco.toml --release` on the
 databases it built. On 15 cores and 47 GB the make run took 6 h 5 min in run release-1: the frozen
 design to GDS 2 h 12 min, its sign-off and own scripts 33 min, the ECO to GDS 2 h 51 min, its
-sign-off and own scripts 29 min (`runs/release1.rst`). Its heavy steps can't share the machine:
+sign-off and own scripts 29 min (`runs/release1.rst`). In run rel11-d (release 1.1) the frozen
+sign-off and own scripts took 24 min, the ECO to GDS 2 h 33 min and its sign-off and own scripts
+24 min (`runs/rel11d.rst`). Its heavy steps can't share the machine:
 the frozen sign-off at `-j 8` takes up to about 24 GB, the ECO's whole-die route 26 GB and the
 route check of its fix stage up to 36.5 GB. In release-1 the frozen `--release` run took 31 min
 at `-j 6` beside the ECO's first stages, and the ECO's 25 min beside its own scripts and the
@@ -219,8 +245,8 @@ hand-off views.
   frozen flow's post-route stage. The router reported 0 markers where nets that it had routed
   met held nets (kit-6: 4 shorts and 3 end-of-line keep-out markers; rebuild-2: one
   corner-spacing marker; release-1: one end-of-line keep-out marker in the frozen flow, and 9
-  shorts, 11 end-of-line keep-out and 4 corner-spacing markers after the ECO's third pass). The
-  check rounds (`eco/kit_fix_route.sh`) find them with the router's own rule check and route them
+  shorts, 11 end-of-line keep-out and 4 corner-spacing markers after the ECO's third pass;
+  rel11-d's ECO: 2 shorts and 4 corner-spacing markers, classified real). The check rounds (`eco/kit_fix_route.sh`) find them with the router's own rule check and route them
   again with their neighbours not held; why the held copies of the wires did not stop the router
   is not found.
 - **The fix stage's check reports more than the sign-off does.** The router's rule check over
@@ -242,16 +268,25 @@ hand-off views.
   flow now pins the SSE2 versions anyway and records `lscpu` in `make signoff`. What differs
   between machines was not found. Release 1.0 is the databases of release-1; another machine
   may rebuild different ones.
-- **Release 1.1 is not finished.** Rel11-d's frozen design is signed off from a clean checkout
-  with the reworked tree (also with `--release`, and its hand-off views built), but its
-  kit-update ECO, with the ECO's `--release` run and hand-off views, is still to run, and
-  release 1.1 is not named. Its clk_core skew
-  (106.0 ps at SS) is 8 ps over release 1.0's, because the post-route split puts a BUFx12 in
-  front of 17 clock gates. Its maximum insertion delay (420.1 ps) and tree buffer count (1,641)
-  are below rel11-c's but above release 1.0's (368.2 ps, 1,545), so part 4 (lower insertion
-  delay and fewer buffers) is met against rel11-c's tree and not against 1.0's. clk_dec's skew
-  is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33, R34, R37 and R38 of
-  `doc/design_review.rst` have no fix in the tree stage.
+- **Release 1.1's clk_core tree is slower and wider than release 1.0's.** The power plan asked
+  for a tree with lower insertion delay and fewer buffers. Three attempts: tree trial d's settings
+  in rel11-b's tree stage (not routed: 1,827 buffers, 436.3 ps latest, an SRAM gate at 228.4 ps
+  at TT), release 1.0's settings with the SRAM gates hung on leaf parents (rel11-b, routed in
+  rel11-c: 141.7 ps of skew, 447.2 ps latest, 1,695 buffers), and the reworked stage in rel11-d,
+  the best: 106.0 ps of skew at SS,
+  insertion delay 314.1 to 420.1 ps, 1,641 tree buffers, against release 1.0's 97.9 ps, 270.3 to
+  368.2 ps and 1,545 (the ECO: 105.5 ps). What limits it (`runs/clock_tree.rst`, from `make
+  clock-branches`): the tree builder pads the free registers to its slowest gated branch, which
+  sets the mean; the latest 211 pins sit behind post-route split BUFx12s that stand after a delay
+  buffer; and of the 17 gate pins that the split took at its 50 ps trigger at SS, only one was
+  over the 55 ps bar at TT. Before the split the routed tree had 93.8 ps of skew. A trigger on
+  the TT slew and a split that keeps the branch's depth are not tried; each needs a new frozen
+  build and ECO. clk_dec's skew is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33,
+  R34, R37 and R38 of `doc/design_review.rst` have no fix in the tree stage.
+- **Release 1.1 was not rebuilt by one command from a clean checkout.** Its databases come from
+  one build folder in which make re-made the post-route stages after their fixes and then built
+  the ECO (see the status above); the stages that make kept read no file that changed since.
+  Release 1.0's release run was one `make signoff` from a clean checkout.
 - **The check rounds' second bad case has been run in parts only.** Its first form (a scan flop
   resized in place) gave no marker and failed `make kit-check-bad`. In its present form (the
   flop resized and moved five rows up) `eco/kit_check_probe.tcl` and `eco/kit_check.tcl` were run
