@@ -244,6 +244,11 @@ endpoint below zero, and ``make clock-skew`` at the raised rules: clk_core 324.2
 429.7 ps of insertion delay and 105.5 ps of skew at SS, the gates' and macros' clock pins at most
 39.2 ps at TT (frozen 36.8 ps), clk_dec 27.3 ps of skew.
 
+``signoff run signoff/slrx_eco.toml --release -j 8 --out build/signoff/slrx_eco_release`` on the
+ECO's final database then gave **SIGNOFF PASS slrx_eco: 30 passed** (not applicable: antenna,
+rebuilt, levels, faults), record 19 of 19 within its bounds, and ``make handoff-eco`` gave ``PASS
+handoff: 11 views``; its port figures are in ``doc/integration.rst``.
+
 The power table by part (``make power-table`` on the ECO): SRAMs 16.00 mW added and 4.16 mW
 from Liberty, flops and latches 2.22 mW, clock tree buffers 2.59 mW, clock gates 0.13 mW, other
 buffers and inverters 1.09 mW, logic 1.35 mW, 27.52 mW in all.
