@@ -292,10 +292,13 @@ buffers and inverters 1.09 mW, logic 1.35 mW, 27.52 mW in all.
 What was not run
 ================
 
-- ``make kit-check-bad`` with its second bad case. In a first form (a scan flop given its
-  three-times drive in place) the check found no marker between a net and the flop, and the
-  target failed; the first bad case (a cell moved into its neighbour) passed with the new check,
-  3 real shorts between two nets. In the present form the flop is also moved five rows up, as
-  ``tail[2]`` was, and the probe and the check, run one after the other with the target's
-  settings on rel11-d's ``5_route.odb``, gave 4 real markers, 3 of them between a net and the
-  flop (metal spacing and shorts on M1 and M2). The target itself has not been run again.
+- A single ``make signoff`` from a clean checkout of baa8fdf. The frozen design's stages from
+  the first post-route pass on and the whole ECO were made in the build folder of the clean
+  checkout of 8940165, as described above.
+
+``make kit-check-bad`` was run on its own after the ECO's runs (2026-12-26 08:32 to 08:37 UTC)
+in the same folder, on rel11-d's ``5_route.odb``, and passed: the first case (a cell moved by two
+sites into its neighbour) gave 3 real shorts between two nets, and the second (a scan flop
+resized to SDFHx3 and moved five rows up, as ``tail[2]`` was) gave 4 real markers, 3 of them
+between a net and the flop. In a first form (the flop resized in place) the second case had
+given no marker and failed the target.

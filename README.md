@@ -287,11 +287,11 @@ hand-off views.
   one build folder in which make re-made the post-route stages after their fixes and then built
   the ECO (see the status above); the stages that make kept read no file that changed since.
   Release 1.0's release run was one `make signoff` from a clean checkout.
-- **The check rounds' second bad case has been run in parts only.** Its first form (a scan flop
-  resized in place) gave no marker and failed `make kit-check-bad`. In its present form (the
-  flop resized and moved five rows up) `eco/kit_check_probe.tcl` and `eco/kit_check.tcl` were run
-  one after the other on rel11-d's routed database with the target's settings, and gave 3 real
-  markers between a net and the flop; `make kit-check-bad` itself has not been run again since.
+- **The check rounds' bad cases are run outside CI.** `make kit-check-bad` needs a routed
+  database and about 35 GB. On rel11-d's routed database it passed with both cases (2026-12-26):
+  the cell moved into its neighbour gave 3 real shorts between two nets, and the scan flop
+  resized and moved five rows up gave 4 real markers, 3 of them between a net and the flop. In
+  its first form (the flop resized in place) the second case gave no marker and failed.
 - **Post-route estimates.** Each post-route pass estimates its rerouted nets too kindly
   (kit-6: +6.0 ps estimated, -22.0 ps extracted; rel11-b's frozen pass: +11.4 and -14.0 ps).
   The passes after the first aim 25 ps above, and since rel11-c they repeat their rounds until
