@@ -154,11 +154,16 @@ proc pin_xy {pin} {
 # Sign-off holds register clock pins to 55 ps at TT, and make clock-skew the gates' pins. A pin whose
 # driver stands far away is bound by its wire, whose slew at SS is close to that at TT: in run
 # rel11-b a BUFx12 25 um from its nine registers gave 69.6 ps at SS and 64.7 ps at TT, and in run
-# rel11-d an SRAM gate at the far end of a 60 um leaf-parent net gave 72.3 ps at TT. Pins over 50 ps
-# at SS go behind a new buffer at their centre, before the repairs, which then see the new clock
-# arrivals. Macro clock pins stay out, since each has its own gate beside it.
+# rel11-d an SRAM gate at the far end of a 60 um leaf-parent net gave 72.3 ps at TT. Register pins
+# over 50 ps at SS and gate pins over 55 ps go behind a new buffer at their centre, before the
+# repairs, which then see the new clock arrivals. Macro clock pins stay out, since each has its own gate beside it.
 # The slews are those of the last timing update.
-proc clock_pin_slews {limit} {
+# A clock gate's pin has its own trigger: on rel11-d's routed database the 17 gate pins over 50 ps
+# at SS read 37.4 to 49.6 ps at TT, except one SRAM gate at the far end of its net (79.8 ps at SS,
+# 72.5 ps at TT). A wire-bound pin reads about nine tenths of its SS slew at TT, so 55 ps at SS
+# keeps a gate at or below 50 ps at TT, 5 ps under the bar for the kit update's rise (2.4 ps on
+# rel11-d). Each split puts a buffer's delay in front of its gate, which made the latest branches.
+proc clock_pin_slews {limit gate_limit} {
     set over {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -171,15 +176,16 @@ proc clock_pin_slews {limit} {
         }
         set pin [sta::find_pin [$inst getName]/CLK]
         set slew [get_property $pin slew_max]
-        if {$slew > $limit} {
+        if {$slew > [expr {[string match ICG* [$master getName]] ? $gate_limit : $limit}]} {
             dict lappend over [[$iterm getNet] getName] [list $pin $slew]
         }
     }
     return $over
 }
 set clock_slew_limit 50.0
+set clock_gate_slew_limit 55.0
 set clock_split 0
-set clock_over [clock_pin_slews $clock_slew_limit]
+set clock_over [clock_pin_slews $clock_slew_limit $clock_gate_slew_limit]
 
 # The kit update's sign-off compares the clock tree with the frozen one, so there it stays.
 if {[info exists ::env(ECO_KEEP_CLOCK_TREE)] && $::env(ECO_KEEP_CLOCK_TREE) eq "1"} {
@@ -213,18 +219,44 @@ dict for {net_name pins} $clock_over {
         set worst [tcl::mathfunc::max {*}[lmap pin $group {lindex $pin 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 3}]] / [llength $group]}]
+        # Behind a delay or balance buffer of the tree stage, the new buffer takes that buffer's
+        # input and its place in the branch, so that the branch keeps its depth: on rel11-d three
+        # splits behind delaybuf_4 made the latest 108 clock pins, about 38 ps late.
+        set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        set from $net_name
+        set driver [$net getFirstOutput]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            }
+        }
+        # (a buffer left without loads would stay in the tree, so its net must keep one)
+        if {$driver ne "NULL" && [regexp {^(delaybuf_|clock_balance_)} [[$driver getInst] getName]]
+                && $sinks > [llength $loads]} {
+            set input [[$driver getInst] findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set upper [$input getNet]
+                foreach load $loads {
+                    set iterm [sta::sta_to_db_pin $load]
+                    $iterm disconnect
+                    $iterm connect $upper
+                }
+                set from "[$upper getName] (ahead of [[$driver getInst] getName])"
+            }
+        }
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
             -location [list $x $y] -buffer_name eco_clock_$clock_split -net_name eco_clock_net_$clock_split
-        puts [format "eco %s: clock net %s, %d clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um" \
-            $stem $net_name [llength $loads] $worst $clock_split $x $y]
+        puts [format "eco %s: clock net %s, %d clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um on %s" \
+            $stem $net_name [llength $loads] $worst $clock_split $x $y $from]
         incr clock_split
     }
 }
 if {$clock_split} {
     puts "eco $stem: [annotate] nets estimated after $clock_split clock leaf splits"
     report_slack "$stem after clock leaf splits, extracted where unchanged"
-    set left [clock_pin_slews $clock_slew_limit]
-    puts "eco $stem: [dict size $left] clock nets with clock pins over $clock_slew_limit ps at SS left"
+    set left [clock_pin_slews $clock_slew_limit $clock_gate_slew_limit]
+    puts "eco $stem: [dict size $left] clock nets with register clock pins over $clock_slew_limit ps or gate clock pins over $clock_gate_slew_limit ps at SS left"
 }
 
 # repairs, until timing and the electrical limits are met or a round gains nothing
