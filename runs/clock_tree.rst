@@ -403,9 +403,9 @@ What this points to: the split's trigger (50 ps at SS) is stricter than the bar 
 (55 ps at TT, with about 4 ps more to allow for the kit update, R24), and wire-dominated nets
 such as the SRAM gates' read almost the same at both corners. A trigger on the TT slew at 45 ps
 would have split two of the 17 pins. A split on a delay or balance buffer's net could also take
-its input from the delay buffer's input and keep the branch's depth. Neither has been tried.
-Each changes the frozen design from the first post-route pass on, and so needs a new frozen
-build and kit-update ECO.
+its input from the delay buffer's input and keep the branch's depth. The trial below tries
+both. Each changes the frozen design from the first post-route pass on, and so needs a new
+frozen build and kit-update ECO.
 
 Trial: a gate trigger of 55 ps and splits that keep the branch's depth
 ----------------------------------------------------------------------

@@ -40,6 +40,8 @@ A second `make signoff SIGNOFF_FLAGS="--record -j 8"` at baa8fdf in that folder 
 04:47 to 08:08 UTC, exit status 0) found the frozen design up to date, signed it off again, and
 built and signed off the ECO. The stages to detailed routing read no file that changed between
 8940165 and baa8fdf. A single `make signoff` from a clean checkout of baa8fdf has not been run.
+The commits after baa8fdf add records, a report (`make clock-branches`) and one change of the
+frozen flow that is not in release 1.1: the post-route clock split of 5b94e99 (open items).
 
 **Status: release 1.0 is commit 1291b53.** Run release-1 (`runs/release1.rst`) rebuilt both
 designs from a clean checkout of that commit with one `make signoff SIGNOFF_FLAGS="--record -j 8"`
@@ -279,9 +281,12 @@ hand-off views.
   clock-branches`): the tree builder pads the free registers to its slowest gated branch, which
   sets the mean; the latest 211 pins sit behind post-route split BUFx12s that stand after a delay
   buffer; and of the 17 gate pins that the split took at its 50 ps trigger at SS, only one was
-  over the 55 ps bar at TT. Before the split the routed tree had 93.8 ps of skew. A trigger on
-  the TT slew and a split that keeps the branch's depth are not tried; each needs a new frozen
-  build and ECO. clk_dec's skew is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33,
+  over the 55 ps bar at TT. Before the split the routed tree had 93.8 ps of skew. Since
+  release 1.1 the split takes gate pins over 55 ps at SS only and keeps the branch's depth
+  behind a delay or balance buffer (`flow/eco.tcl`): in a trial of the first post-route pass on
+  rel11-d's routed database it gave 94.8 ps of skew where release 1.1's stage gave 104.0 ps, with
+  hold at FF +4.7 ps instead of +1.5 ps. That change has not been through a full build, sign-off
+  or ECO. clk_dec's skew is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33,
   R34, R37 and R38 of `doc/design_review.rst` have no fix in the tree stage.
 - **Release 1.1 was not rebuilt by one command from a clean checkout.** Its databases come from
   one build folder in which make re-made the post-route stages after their fixes and then built
