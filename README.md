@@ -43,7 +43,7 @@ built and signed off the ECO. The stages to detailed routing read no file that c
 The commits after baa8fdf add records, a report (`make clock-branches`) and one change of the
 frozen flow that is not in release 1.1: the post-route clock split of 5b94e99 (open items).
 
-**Status: release 1.0 is commit 1291b53.** Run release-1 (`runs/release1.rst`) rebuilt both
+**Release 1.0** is commit 1291b53. Run release-1 (`runs/release1.rst`) rebuilt both
 designs from a clean checkout of that commit with one `make signoff SIGNOFF_FLAGS="--record -j 8"`
 (2026-12-24 21:10 to 2026-12-25 03:15 UTC, exit status 0):
 
