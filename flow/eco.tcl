@@ -155,14 +155,14 @@ proc pin_xy {pin} {
 # driver stands far away is bound by its wire, whose slew at SS is close to that at TT: in run
 # rel11-b a BUFx12 25 um from its nine registers gave 69.6 ps at SS and 64.7 ps at TT, and in run
 # rel11-d an SRAM gate at the far end of a 60 um leaf-parent net gave 72.3 ps at TT. Register pins
-# over 50 ps at SS and gate pins over 55 ps go behind a new buffer at their centre, before the
-# repairs, which then see the new clock arrivals. Macro clock pins stay out, since each has its own gate beside it.
+# over 50 ps at SS and gate pins over 52 ps go behind a new buffer, before the repairs, which then
+# see the new clock arrivals. Macro clock pins stay out, since each has its own gate beside it.
 # The slews are those of the last timing update.
-# A clock gate's pin has its own trigger: on rel11-d's routed database the 17 gate pins over 50 ps
-# at SS read 37.4 to 49.6 ps at TT, except one SRAM gate at the far end of its net (79.8 ps at SS,
-# 72.5 ps at TT). A wire-bound pin reads about nine tenths of its SS slew at TT, so 55 ps at SS
-# keeps a gate at or below 50 ps at TT, 5 ps under the bar for the kit update's rise (2.4 ps on
-# rel11-d). Each split puts a buffer's delay in front of its gate, which made the latest branches.
+# A clock gate's pin has its own trigger, because each split puts a buffer's delay in front of
+# its gate: on rel11-d the splits of 18 gate pins over 50 ps at SS made the latest branches, and
+# only one of those pins was over the 55 ps bar at TT. A wire-bound gate pin reads up to 0.93 of
+# its SS slew at TT, and the kit update, which keeps the tree, raised gate pins by up to 11.5% at
+# TT on rel11-d, so 52 ps at SS keeps a gate under 55 ps at TT after the update.
 proc clock_pin_slews {limit gate_limit} {
     set over {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -183,13 +183,13 @@ proc clock_pin_slews {limit gate_limit} {
     return $over
 }
 set clock_slew_limit 50.0
-set clock_gate_slew_limit 55.0
+set clock_gate_slew_limit 52.0
 set clock_split 0
 set clock_over [clock_pin_slews $clock_slew_limit $clock_gate_slew_limit]
 
 # The kit update's sign-off compares the clock tree with the frozen one, so there it stays.
 if {[info exists ::env(ECO_KEEP_CLOCK_TREE)] && $::env(ECO_KEEP_CLOCK_TREE) eq "1"} {
-    puts "eco $stem: [dict size $clock_over] clock nets with clock pins over $clock_slew_limit ps at SS, tree kept"
+    puts "eco $stem: [dict size $clock_over] clock nets with register clock pins over $clock_slew_limit ps or gate clock pins over $clock_gate_slew_limit ps at SS, tree kept"
     set clock_over {}
 }
 # Pins far apart get a buffer each: one buffer midway between two SRAM gates 39 um apart would
@@ -221,7 +221,9 @@ dict for {net_name pins} $clock_over {
         set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 3}]] / [llength $group]}]
         # Behind a delay or balance buffer of the tree stage, the new buffer takes that buffer's
         # input and its place in the branch, so that the branch keeps its depth: on rel11-d three
-        # splits behind delaybuf_4 made the latest 108 clock pins, about 38 ps late.
+        # splits behind delaybuf_4 made the latest two groups of branches, about 38 ps late. It
+        # stands midway between the bypassed buffer and the pins, to keep the new branch of the
+        # buffer's input net short.
         set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
         set from $net_name
         set driver [$net getFirstOutput]
@@ -233,10 +235,13 @@ dict for {net_name pins} $clock_over {
         }
         # (a buffer left without loads would stay in the tree, so its net must keep one)
         if {$driver ne "NULL" && [regexp {^(delaybuf_|clock_balance_)} [[$driver getInst] getName]]
-                && $sinks > [llength $loads]} {
+                && [string match BUF* [[[$driver getInst] getMaster] getName]] && $sinks > [llength $loads]} {
             set input [[$driver getInst] findITerm A]
             if {$input ne "NULL" && [$input getNet] ne "NULL"} {
                 set upper [$input getNet]
+                set bypassed [[$driver getInst] getBBox]
+                set x [expr {($x + ([$bypassed xMin] + [$bypassed xMax]) / 2.0 / $dbu) / 2}]
+                set y [expr {($y + ([$bypassed yMin] + [$bypassed yMax]) / 2.0 / $dbu) / 2}]
                 foreach load $loads {
                     set iterm [sta::sta_to_db_pin $load]
                     $iterm disconnect
