@@ -261,7 +261,10 @@ was reviewed before the RTL change (R20 to R24). The RTL change itself (commits 
 75103b9) was then given to one reviewer with no part in it, with the requirements, the plan and
 the review above (R25 to R31). The reworked clock tree stage and the post-route clock pin split
 were given to another reviewer with no part in them, who read the scripts and ran the tree stage
-and timing on its databases, without routing (R32 to R39).
+and timing on its databases, without routing (R32 to R39). The change of the post-route split
+after release 1.1 (commit 5b94e99) was given to a third reviewer with no part in it, who read the
+change and the trial's logs and timed the trial's, rel11-d's frozen and rel11-d's ECO databases
+(R40 to R45).
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +387,7 @@ and timing on its databases, without routing (R32 to R39).
        gate beside it) over 50 ps at SS, with a buffer for each group of pins within 15 um
        (``flow/eco.tcl``).
      - run rel11-d: the first frozen build gave u_bank1's SRAM gate 72.3 ps at TT and
-       ``make clock-skew`` failed; the post-route stage of 731c1b4 put 17 gate pins behind 10
+       ``make clock-skew`` failed; the post-route stage of 731c1b4 put 18 gate pins behind 10
        buffers, and ``make clock-skew`` passed with the gates at 36.8 ps at most
        (``runs/rel11d.rst``)
    * - R33
@@ -439,3 +442,49 @@ and timing on its databases, without routing (R32 to R39).
      - note
      - The value must be 1.
      - none
+   * - R40
+     - A wire-bound gate pin reads 0.91 to 0.93 of its SS slew at TT, and the kit update, which
+       keeps the tree, raised gate pins by up to 11.5% at TT on rel11-d (``_84332_``, 29.2 to
+       32.6 ps), so a gate just under the 55 ps trigger at SS can reach 55 to 57 ps at TT in
+       the ECO, where it can't be split. The comment's 2.4 ps was only the worst pin's rise.
+     - serious
+     - The gate trigger is 52 ps at SS (ef9f685), and the comment gives the ratio and the rise.
+     - trial of ef9f685 on rel11-d's routed database (``runs/clock_tree.rst``); no ECO run yet
+   * - R41
+     - The bypassing buffer stood at the moved pins' centre, 44 um from the bypassed buffer, so
+       the upstream net gained a long branch: a gate on it rose from 28.9 to 40.7 ps at SS, and
+       the two latest branches, behind the bypassed buffer, came 3 ps later. The record said the
+       split did not touch them.
+     - minor
+     - The buffer stands midway between the bypassed buffer and the pins (ef9f685), and the
+       record names the effect.
+     - trial of ef9f685 (``runs/clock_tree.rst``)
+   * - R42
+     - The first trial ran a text of ``flow/eco.tcl`` whose only difference from 5b94e99 was a log
+       message, and the record did not say so or name the net left over the trigger on the
+       estimate (``delaynet_4_clk_core``, whose data_entry clones read 65.6 to 66.0 ps on the
+       placement estimate and 51.8 ps routed).
+     - minor
+     - The trial was run again from the committed file of ef9f685, and the record names what
+       ran and what was left.
+     - ``runs/clock_tree.rst``
+   * - R43
+     - Figures off: rel11-d's split took 18 gate pins, not 17, and "108 clock pins" matched no
+       count; ``insert_buffer`` appends a counter to the names that it is given.
+     - minor
+     - Corrected in the records and the comment; the records give the log's names and one
+       database name.
+     - ``runs/clock_tree.rst``, ``runs/rel11d.rst``
+   * - R44
+     - The move assumed a non-inverting driver with an A input; an inverting balance cell would
+       invert the moved pins' clock. A move of two or more pins at once has not run.
+     - note
+     - The move requires a BUF master (ef9f685). The multi-pin case stays untested until a trial
+       or build meets one.
+     - none
+   * - R45
+     - Bookkeeping of the move: the nets estimated again, the nets routed again and the check
+       rounds' changed cells include the moved pins' old and new nets.
+     - note
+     - None needed.
+     - the first trial's ``reports/5_eco_nets.txt`` and log

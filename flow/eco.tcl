@@ -242,16 +242,18 @@ dict for {net_name pins} $clock_over {
                 set bypassed [[$driver getInst] getBBox]
                 set x [expr {($x + ([$bypassed xMin] + [$bypassed xMax]) / 2.0 / $dbu) / 2}]
                 set y [expr {($y + ([$bypassed yMin] + [$bypassed yMax]) / 2.0 / $dbu) / 2}]
-                foreach load $loads {
-                    set iterm [sta::sta_to_db_pin $load]
-                    $iterm disconnect
-                    $iterm connect $upper
-                }
                 set from "[$upper getName] (ahead of [[$driver getInst] getName])"
             }
         }
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
             -location [list $x $y] -buffer_name eco_clock_$clock_split -net_name eco_clock_net_$clock_split
+        # the new buffer's input moves ahead of the bypassed one
+        if {$from ne $net_name} {
+            set buffer_input [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+            set buffer_input [$buffer_input findITerm A]
+            $buffer_input disconnect
+            $buffer_input connect $upper
+        }
         puts [format "eco %s: clock net %s, %d clock pins up to %.1f ps at SS behind eco_clock_%d at (%.1f, %.1f) um on %s" \
             $stem $net_name [llength $loads] $worst $clock_split $x $y $from]
         incr clock_split

@@ -366,7 +366,7 @@ gave t8's figures. After routing and extraction, ``make clock-skew`` on the fina
 The routed skew of the first sign-off's database (94.6 ps) is close to the stage's estimate
 (91.9 ps), but u_bank1's SRAM gate, hung at the far end of a 60 um leaf-parent net, read 72.3 ps at
 TT against 44.4 ps for the worst gate on the estimate. The post-route stage of 731c1b4 puts every
-gate pin over 50 ps at SS behind a BUFx12 of its own group; 17 gates took one, and the
+gate pin over 50 ps at SS behind a BUFx12 of its own group; 18 gates took one, and the
 delay that this adds in front of them raised the skew to 106.0 ps. clk_dec has 27.5 ps of skew at
 SS, with its gate pins at 31.6 ps at TT.
 
@@ -388,21 +388,22 @@ arrivals, midway between early and late as ``make clock-skew`` takes them, give 
   395.1 ps, the SRAM gate of ``u_tag``.
 - The two latest groups hang on ``delaynet_4_clk_core``, the output of a delay buffer that the
   tree builder put ahead of early gates; that net spans about 50 um. The post-route split
-  (``flow/eco.tcl``) put BUFx12s ``eco_clock_4`` to ``eco_clock_6`` behind the delay buffer,
-  each of which adds about 35 to 40 ps to its branch: the split buffer's input is at 292.0 ps
+  (``flow/eco.tcl``) put three BUFx12s behind the delay buffer (``eco_clock_4`` to
+  ``eco_clock_6`` in the stage's log; the database names carry a counter, such as
+  ``eco_clock_616937``), each of which adds about 35 to 40 ps to its branch: the split buffer's input is at 292.0 ps
   and the data_entry clones' clock pins at 327.2 ps.
-- On the routed database the split took 17 gate pins over its 50 ps trigger at SS, behind 10
-  BUFx12s: three on balance-buffer nets, three on ``delaynet_4_clk_core`` and four on
-  register-tree leaves, where the SRAM gates hang. Only u_bank1's SRAM gate was over the 55 ps
+- On the routed database the split took 18 gate pins over its 50 ps trigger at SS, behind 10
+  BUFx12s: four on the nets of three balance buffers, three on ``delaynet_4_clk_core`` and
+  three on register-tree leaves, where the SRAM gates hang. Only u_bank1's SRAM gate was over the 55 ps
   bar at TT (79.8 ps at SS, 72.5 ps at TT). The next were ``_84334_`` at 58.6 and 49.6 ps and
-  u_bank0's SRAM gate at 55.5 and 44.6 ps; the other 14 were at 37.4 to 42.6 ps at TT. Before
+  u_bank0's SRAM gate at 55.5 and 44.6 ps; the other 15 were at 37.4 to 42.6 ps at TT. Before
   the split the routed tree had 93.8 ps of skew (313.7 to 407.5 ps), and the first sign-off's
   database, which had no gate split, 94.6 ps.
 
 What this points to: the split's trigger (50 ps at SS) is stricter than the bar that it serves
 (55 ps at TT, with about 4 ps more to allow for the kit update, R24), and wire-dominated nets
 such as the SRAM gates' read almost the same at both corners. A trigger on the TT slew at 45 ps
-would have split two of the 17 pins. A split on a delay or balance buffer's net could also take
+would have split two of the 18 pins. A split on a delay or balance buffer's net could also take
 its input from the delay buffer's input and keep the branch's depth. The trial below tries
 both. Each changes the frozen design from the first post-route pass on, and so needs a new
 frozen build and kit-update ECO.
@@ -429,7 +430,7 @@ pass's routed and extracted database, beside rel11-d's own first pass (``5_eco.o
      - release 1.1's stage (rel11-d)
      - trial
    * - gate pin splits
-     - 10 buffers for 17 pins
+     - 10 buffers for 18 pins
      - 5 buffers for 9 pins, one on the input of ``delaybuf_4_clk_core``
    * - clk_core arrival at SS, skew
      - 314.3 to 418.2 ps, 104.0 ps

@@ -93,9 +93,9 @@ Post-route stage of 731c1b4
    * - first pass, start (extracted)
      - setup -17.7 ps at SS, hold +7.2 ps at FF, 7 slew and capacitance misses
    * - clock pin splits
-     - 10 BUFx12 in front of 17 clock gate pins at 50.6 to 79.8 ps at SS on 6 nets (the two
-       SRAM gates of ``clknet_3_4__leaf_clk_core_regs`` each behind its own, three balance
-       buffers' gates, ``delaynet_4_clk_core``'s six gates in three groups); hold at FF fell
+     - 10 BUFx12 in front of 18 clock gate pins at 50.6 to 79.8 ps at SS on 6 nets (the two
+       SRAM gates of ``clknet_3_4__leaf_clk_core_regs`` each behind its own, u_bank0's SRAM
+       gate, three balance buffers' gates, ``delaynet_4_clk_core``'s six gates in three groups); hold at FF fell
        to -1.7 ps on the estimate, which the repairs then restored
    * - first pass, repairs and route
      - 86 cells added, 8 resized; 188 nets routed with the rest held, 7 markers after try 1
@@ -182,7 +182,7 @@ The power table by part (``make power-table``): SRAMs 16.00 mW added and 4.15 mW
 flops and latches 2.20 mW, clock tree buffers 2.53 mW, clock gates 0.13 mW, other buffers and
 inverters 0.97 mW, logic 1.14 mW, 27.11 mW in all.
 
-The gate splits add a BUFx12 delay in front of 17 gates, which raises clk_core's skew from
+The gate splits add a BUFx12 delay in front of 18 gates, which raises clk_core's skew from
 94.6 to 106.0 ps at SS; the latest pin is now under one of them
 (``u_egress.data_entry[3]``). The tree is still 35.7 ps tighter than rel11-c's, with 54 fewer
 buffers and 27 ps less maximum insertion delay, but its skew is 8 ps over release 1.0's.

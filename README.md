@@ -280,7 +280,7 @@ hand-off views.
   368.2 ps and 1,545 (the ECO: 105.5 ps). What limits it (`runs/clock_tree.rst`, from `make
   clock-branches`): the tree builder pads the free registers to its slowest gated branch, which
   sets the mean; the latest 211 pins sit behind post-route split BUFx12s that stand after a delay
-  buffer; and of the 17 gate pins that the split took at its 50 ps trigger at SS, only one was
+  buffer; and of the 18 gate pins that the split took at its 50 ps trigger at SS, only one was
   over the 55 ps bar at TT. Before the split the routed tree had 93.8 ps of skew. Since
   release 1.1 the split takes gate pins over 55 ps at SS only and keeps the branch's depth
   behind a delay or balance buffer (`flow/eco.tcl`): in a trial of the first post-route pass on
