@@ -449,7 +449,7 @@ change and the trial's logs and timed the trial's, rel11-d's frozen and rel11-d'
        the ECO, where it can't be split. The comment's 2.4 ps was only the worst pin's rise.
      - serious
      - The gate trigger is 52 ps at SS (ef9f685), and the comment gives the ratio and the rise.
-     - trial of ef9f685 on rel11-d's routed database (``runs/clock_tree.rst``); no ECO run yet
+     - trial of ccbe7ce on rel11-d's routed database (``runs/clock_tree.rst``); no ECO run yet
    * - R41
      - The bypassing buffer stood at the moved pins' centre, 44 um from the bypassed buffer, so
        the upstream net gained a long branch: a gate on it rose from 28.9 to 40.7 ps at SS, and
@@ -458,14 +458,14 @@ change and the trial's logs and timed the trial's, rel11-d's frozen and rel11-d'
      - minor
      - The buffer stands midway between the bypassed buffer and the pins (ef9f685), and the
        record names the effect.
-     - trial of ef9f685 (``runs/clock_tree.rst``)
+     - trial of ccbe7ce (``runs/clock_tree.rst``)
    * - R42
      - The first trial ran a text of ``flow/eco.tcl`` whose only difference from 5b94e99 was a log
        message, and the record did not say so or name the net left over the trigger on the
        estimate (``delaynet_4_clk_core``, whose data_entry clones read 65.6 to 66.0 ps on the
        placement estimate and 51.8 ps routed).
      - minor
-     - The trial was run again from the committed file of ef9f685, and the record names what
+     - The trial was run again from the committed file of ccbe7ce, and the record names what
        ran and what was left.
      - ``runs/clock_tree.rst``
    * - R43
@@ -477,11 +477,13 @@ change and the trial's logs and timed the trial's, rel11-d's frozen and rel11-d'
      - ``runs/clock_tree.rst``, ``runs/rel11d.rst``
    * - R44
      - The move assumed a non-inverting driver with an A input; an inverting balance cell would
-       invert the moved pins' clock. A move of two or more pins at once has not run.
+       invert the moved pins' clock. A move of two or more pins at once had not run.
      - note
-     - The move requires a BUF master (ef9f685). The multi-pin case stays untested until a trial
-       or build meets one.
-     - none
+     - The move requires a BUF master (ef9f685). The first move of two pins, in the trial of
+       ef9f685, stopped the stage with EST-0104 (inconsistent parasitics state) at
+       ``insert_buffer``; since ccbe7ce the buffer is inserted on the split net and only its
+       input is moved.
+     - trial of ccbe7ce (``runs/clock_tree.rst``): two pins behind ``clock_balance_13``
    * - R45
      - Bookkeeping of the move: the nets estimated again, the nets routed again and the check
        rounds' changed cells include the moved pins' old and new nets.

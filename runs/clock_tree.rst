@@ -408,47 +408,60 @@ its input from the delay buffer's input and keep the branch's depth. The trial b
 both. Each changes the frozen design from the first post-route pass on, and so needs a new
 frozen build and kit-update ECO.
 
-Trial: a gate trigger of 55 ps and splits that keep the branch's depth
+Trial: a gate trigger of 52 ps and splits that keep the branch's depth
 ----------------------------------------------------------------------
 
-The post-route split in ``flow/eco.tcl`` was then changed in two ways, and the frozen flow's
-first post-route pass with it (``flow/eco.tcl`` and ``flow/eco_route.tcl``, 8 threads, then
-``flow/report.tcl``) was run on a link to rel11-d's ``5_route.odb`` and its SPEF in a folder of
-its own (``/var/cache/slrx-build/split``). It was measured with ``make clock-branches`` on that
-pass's routed and extracted database, beside rel11-d's own first pass (``5_eco.odb``, release
-1.1's stage). No later pass, sign-off or ECO was run on it.
+The post-route split in ``flow/eco.tcl`` was then changed in two ways (commits 5b94e99, ef9f685
+and ccbe7ce, after release 1.1):
 
-- Clock gate pins split over 55 ps at SS instead of 50 ps; register pins stay at 50 ps.
-- A split on the net of one of the tree stage's delay or balance buffers takes that buffer's
-  input net, so that the new BUFx12 stands in the buffer's place in the branch, where the buffer
-  keeps at least one other load.
+- Clock gate pins split over 52 ps at SS instead of 50 ps; register pins stay at 50 ps.
+- A split on the net of one of the tree stage's delay or balance buffers (a BUF master) gets its
+  BUFx12 midway between that buffer and the pins, and the BUFx12's input is then moved to the
+  buffer's input net, so that the new buffer stands in the bypassed buffer's place in the branch.
+  The bypassed buffer must keep at least one other load.
+
+The frozen flow's first post-route pass of ccbe7ce (``flow/eco.tcl`` and ``flow/eco_route.tcl``
+at 8 threads, then ``flow/report.tcl``) was run on a link to rel11-d's ``5_route.odb`` and its
+SPEF in a folder of its own (``/var/cache/slrx-build/split``), and measured with ``make
+clock-branches`` on its routed and extracted database, beside rel11-d's own first pass
+(``5_eco.odb``, release 1.1's stage). No later pass, sign-off or ECO was run on it.
 
 .. list-table::
    :header-rows: 1
 
    * - first post-route pass on rel11-d's routed database
      - release 1.1's stage (rel11-d)
-     - trial
+     - trial of ccbe7ce
    * - gate pin splits
      - 10 buffers for 18 pins
-     - 5 buffers for 9 pins, one on the input of ``delaybuf_4_clk_core``
+     - 9 buffers for 17 pins, 4 of them ahead of the bypassed buffer (``delaybuf_4_clk_core``
+       three times, ``clock_balance_13`` once)
    * - clk_core arrival at SS, skew
      - 314.3 to 418.2 ps, 104.0 ps
-     - 313.2 to 408.1 ps, 94.8 ps
+     - 313.2 to 395.4 ps, 82.2 ps
    * - pins within 20 ps of the latest
      - 211
-     - 160
+     - 743
    * - worst gate clock pin, SS / TT
      - 49.5 / 34.3 ps
-     - 54.5 / 37.5 ps (``_84318_``; the data_entry clones at 51.8 / 44.9 ps)
+     - 49.5 / 34.3 ps
    * - setup at SS, hold at FF after the pass's route, extracted
      - +8.8 ps, +1.5 ps
-     - +8.9 ps, +4.7 ps
+     - +8.9 ps, +4.6 ps
 
-The four ``u_egress.data_entry`` gate clones are no longer split and arrive at 392.5 to 394.6 ps
-instead of 415.7 to 418.2 ps. The latest branches are now ``u_control.u_register_gate``'s clone 3
-and ``_84298__clone1``, behind two of the tree builder's delay buffers (``delaybuf_4`` and
-``delaybuf_3``), which the split does not touch. Two balance buffers that drive only split gates
-(``clock_balance_16``, ``clock_balance_21``) still get a BUFx12 behind them. Release 1.1's final
-database had 106.0 ps after its later passes; the trial's later passes, sign-off and ECO are to
-run. The change is in ``flow/eco.tcl`` after release 1.1 and has not been through a full build.
+The four ``u_egress.data_entry`` gate clones arrive at 379.5 to 385.2 ps instead of 415.7 to
+418.2 ps. ``u_control.u_register_gate``'s clone 3 and ``_84298__clone1``, which hang behind
+``delaybuf_4`` and ``delaybuf_3``, came 10 to 13 ps earlier, since ``delaybuf_4`` now drives
+fewer loads. The latest pin is now u_tag's SRAM gate (395.4 ps). No gate or register clock pin
+is left over its trigger after the pass. Two balance buffers that drive only split gates
+(``clock_balance_16``, ``clock_balance_21``) still get a BUFx12 behind them.
+
+A first trial (5b94e99: a 55 ps gate trigger, the buffer at the pins' centre and the pins moved
+before ``insert_buffer``) gave 94.8 ps. Its buffer's long branch on ``clknet_leaf_16_clk_core``
+made the two branches behind ``delaybuf_4`` 3 ps later, and the review found its trigger too
+loose for the kit update (R40, R41). A second, of ef9f685, stopped at its first move of two pins
+with EST-0104 (R44).
+
+Release 1.1's final database had 106.0 ps after its later passes. The trial's later passes, the
+sign-off and the ECO with the raised rules have not run, so the change has not been through a
+full build.

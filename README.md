@@ -41,7 +41,8 @@ A second `make signoff SIGNOFF_FLAGS="--record -j 8"` at baa8fdf in that folder 
 built and signed off the ECO. The stages to detailed routing read no file that changed between
 8940165 and baa8fdf. A single `make signoff` from a clean checkout of baa8fdf has not been run.
 The commits after baa8fdf add records, a report (`make clock-branches`) and one change of the
-frozen flow that is not in release 1.1: the post-route clock split of 5b94e99 (open items).
+frozen flow that is not in release 1.1: the post-route clock split of 5b94e99 to ccbe7ce (open
+items).
 
 **Release 1.0** is commit 1291b53. Run release-1 (`runs/release1.rst`) rebuilt both
 designs from a clean checkout of that commit with one `make signoff SIGNOFF_FLAGS="--record -j 8"`
@@ -282,11 +283,12 @@ hand-off views.
   sets the mean; the latest 211 pins sit behind post-route split BUFx12s that stand after a delay
   buffer; and of the 18 gate pins that the split took at its 50 ps trigger at SS, only one was
   over the 55 ps bar at TT. Before the split the routed tree had 93.8 ps of skew. Since
-  release 1.1 the split takes gate pins over 55 ps at SS only and keeps the branch's depth
-  behind a delay or balance buffer (`flow/eco.tcl`): in a trial of the first post-route pass on
-  rel11-d's routed database it gave 94.8 ps of skew where release 1.1's stage gave 104.0 ps, with
-  hold at FF +4.7 ps instead of +1.5 ps. That change has not been through a full build, sign-off
-  or ECO. clk_dec's skew is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33,
+  release 1.1 the split takes gate pins over 52 ps at SS only and keeps the branch's depth
+  behind a delay or balance buffer (`flow/eco.tcl`, reviewed as R40 to R45): in a trial of the
+  first post-route pass on rel11-d's routed database it gave 82.2 ps of skew and 313.2 to
+  395.4 ps of arrival where release 1.1's stage gave 104.0 ps and 314.3 to 418.2 ps, with setup
+  unchanged and hold at FF +4.6 ps instead of +1.5 ps (`runs/clock_tree.rst`). That change has
+  not been through a full build, sign-off or ECO. clk_dec's skew is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33,
   R34, R37 and R38 of `doc/design_review.rst` have no fix in the tree stage.
 - **Release 1.1 was not rebuilt by one command from a clean checkout.** Its databases come from
   one build folder in which make re-made the post-route stages after their fixes and then built
