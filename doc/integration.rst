@@ -147,6 +147,11 @@ The timing models describe the block in functional mode, as seen from its pins:
    * - every pin
      - its capacitance, which is the port's net and the pins on it
 
+The three SRAM parts have a typical view only (``tt_1.0_25.0``), which every corner uses with a
+10% derate. Every SS and FF figure of the models and of this note, and every power figure,
+therefore rests on those typical views and is an estimate. A path that starts or ends at a
+macro may be slower at SS than the models state.
+
 ``test_mode`` and ``scan_en`` carry no arcs, because functional mode holds them low, and
 neither do the reserved descriptor bits ``eg_desc_tdata[127:115]``, which are constant. The
 supply pins appear as inputs without arcs. Shift mode has no timing model. It is timed at the
@@ -174,6 +179,7 @@ capacitance).
 What the kit update changed at the ports
 ========================================
 
+Figures in this section are estimates on the SRAMs' typical views (see above).
 From ``ports.txt`` of the hand-off views of release 1.0 (run release-1, ``runs/release1.rst``):
 ``make handoff`` on its frozen final database and ``make handoff-eco`` on its ECO final
 database (raised extraction rules), both at 1291b53 after its ``make signoff``, each ending
@@ -322,9 +328,9 @@ through its own synchronizer, so the chip top needs no sequencing between them. 
 limits of the reset handling hold at the specified clocks but not at any ratio: a
 register-port reset is seen by the core only while ``clk_core`` runs faster than about
 50 MHz, and a decoder reset must last at least one ``clk_dec`` cycle to be seen by the
-core side. After
-``rst_core_n`` is released the cell pool is rebuilt, and ``in_tready`` rises once it is
-ready (within about 450 ns of the release at the specified clocks).
+core side. A ``rst_core_n`` pulse of one ``clk_core`` period or longer has the full effect.
+After ``rst_core_n`` is released the cell pool is rebuilt, and ``in_tready`` rises once it
+is ready, within 450 ns of the release at the specified clocks.
 
 Power
 =====
@@ -349,6 +355,9 @@ Test
 ====
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 742 or 743 flops each.
-Every scan flop inverts, so a chain of odd length inverts the pattern. Chain 0 ends on a
-``clk_dec`` flop and chain 15 on a ``clk_reg`` flop; the other ends are on ``clk_core``.
+Every scan flop inverts, so a chain of odd length inverts the pattern. Chains 0 and 1 start
+on ``clk_dec`` flops and the other chains on ``clk_core`` flops. Chain 0 ends on a
+``clk_dec`` flop and chain 15 on a ``clk_reg`` flop, and the other ends are on
+``clk_core``. Each scan port is timed from the mean arrival of the clock of the flop at its
+end of the chain.
 ``constraints/shift.sdc`` holds the shift-mode constraints.

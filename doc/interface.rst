@@ -203,7 +203,8 @@ SL-SCH MAC PDU
 --------------
 
 The block starts with the 4-byte SL-SCH subheader: byte 0 holds V in bits 7:4 and R in
-bits 3:0, bytes 1 and 2 hold the 16-bit SRC and byte 3 the 8-bit DST. A block whose V is
+bits 3:0, bytes 1 and 2 hold the 16-bit SRC and byte 3 the 8-bit DST. R bits, here and in
+the MAC, RLC and PDCP headers below, are ignored. A block whose V is
 not 0, or which is shorter than 4 bytes, is malformed: it is counted in
 ``BLOCKS_MALFORMED`` and discarded whole. ``BLOCKS`` counts every block, malformed or not.
 
@@ -219,7 +220,7 @@ two bytes are a 16-bit L. L bytes of payload follow.
    * - 0 to 19
      - logical channel data: the payload is one RLC UMD PDU and goes to lookup
    * - 20 to 62
-     - skipped by its L field, and counted
+     - skipped by its L field, and counted once its subheader is complete
    * - 63
      - padding: the rest of the block is ignored
 
@@ -308,22 +309,24 @@ Each context reassembles one SDU at a time, with its segments in SO order.
 A dropped segment and a dropped SDU get one descriptor each. The length of a drop
 descriptor is the number of SDU data bytes discarded (for a dropped open SDU, the bytes it
 held). An SDU is limited by the cell buffer: 256 cells of 64 bytes, shared by every context.
+Segments are packed end to end, so an SDU takes ceil(bytes / 64) cells. A dropped SDU's
+chain is returned at the drop, and a delivered PDU's once egress has read its last word.
 When no cell is free for a segment's data and no chain is being returned, the segment and
-the SDU that it belongs to are dropped with status no buffer; while a chain is being
+the SDU that it belongs to are dropped with status no buffer. While a chain is being
 returned the segment waits for it. A truncated subPDU leaves the context as it was,
 including an open SDU that the subPDU would otherwise have superseded.
 
-An open SDU expires when it has been open for t-Reassembly. The sweep visits the contexts
-in increasing index: the sweep visits every context
-once each 256 lookup rounds (1,024 core cycles) and drops an SDU whose age in ticks is at
-least the context's t-Reassembly (status expired). A tick is ``TICK_DIVIDER + 1`` core
-cycles; the age is counted from the tick in which the first segment was accepted, modulo
-4,096 ticks.
+An open SDU expires when it has been open for t-Reassembly. The sweep visits every context
+in increasing index, once each 256 lookup rounds (1,024 core cycles), and drops an SDU whose
+age in ticks is at least the context's t-Reassembly (status expired). A tick is
+``TICK_DIVIDER + 1`` core cycles. The age is counted from the tick in which the first
+segment was accepted, modulo 4,096 ticks. t-Reassembly must therefore not exceed
+4,096 - 1,024 / (``TICK_DIVIDER`` + 1) ticks, because a larger value may never expire.
 
 COUNT and deciphering
 =====================
 
-Each keyed context keeps a reference COUNT, the highest COUNT received. With an SN of n bits,
+Each context keeps a reference COUNT, the highest COUNT received. With an SN of n bits,
 reference SN ``r`` (the low n bits of the reference) and reference HFN ``h`` (the rest), a
 received SN ``s`` gets:
 
@@ -350,7 +353,9 @@ Contexts
 The engine holds 256 receive contexts in 64 sets of 4 ways. The context index is
 ``{set, way}``; the set is a fixed XOR fold of the 54-bit key (plan, Lookup). A data subPDU
 whose key is held uses that context (a hit). A miss takes the least recently used way of
-the set (tree pseudo-LRU). If that way holds a valid context, the context is evicted: its
+the set (tree pseudo-LRU). ``rst_core_n`` sets every node to 0, so way 0 is a new set's
+first victim, and a flush leaves the trees as they are. If that way holds a valid context,
+the context is evicted: its
 open SDU, if any, is freed, and one descriptor with status evicted reports the old key,
 whether it had a cipher key, its reference COUNT and the bytes freed. The new context
 starts with ``DEFAULT_CONFIG`` as it stands when its lookup completes, no cipher key and no
@@ -406,7 +411,9 @@ Egress
 ======
 
 Every PDU, delivered or dropped, gets one descriptor, and so does every eviction of a valid
-context. Descriptors are issued in completion order. The descriptor of a delivered PDU is
+context. Descriptors are issued in completion order. An eviction is reported when the
+subPDU or install that made it reaches reassembly, after the descriptors of everything
+looked up before it. The descriptor of a delivered PDU is
 offered at least one cycle before its first data beat, and its data beats follow in
 order. Bytes of a beat whose ``eg_tkeep`` bit is 0 are driven 0. A delivered
 PDU is sent with byte 0 at ``eg_tdata[7:0]`` of its first beat; every beat but the last
@@ -438,10 +445,13 @@ Descriptor
      - the context's 54-bit key
    * - 81:66
      - length
-     - delivered: PDU bytes; dropped: data bytes discarded; evicted: bytes freed
+     - delivered: PDU bytes; dropped: data bytes discarded; evicted: bytes freed;
+       truncated: the payload bytes received after the RLC header; malformed: L minus the
+       RLC header length, at least 0
    * - 113:82
      - count
-     - delivered data PDU: its COUNT; evicted: the reference COUNT; otherwise 0
+     - delivered data PDU: its COUNT; evicted: the reference COUNT, 0 if it has none;
+       otherwise 0
    * - 114
      - keyed
      - the context had a cipher key
@@ -496,9 +506,10 @@ with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The engine raises ``reg_
 takes several register clock cycles, because every register lives in the core domain. A
 write to ``COMMAND`` is acknowledged when the command has finished.
 
-Reads of an unmapped address, of ``COMMAND`` and of any register during a write return 0,
-and writes to an unmapped address or to a read-only register are acknowledged and
-ignored. A write to ``COMMAND`` of a value other than 1 or 2 is acknowledged at once.
+Reads of an unmapped address and of ``COMMAND`` return 0, and ``reg_rdata`` is 0 when a
+write is acknowledged. Writes to an unmapped address or to a read-only register are
+acknowledged and ignored. Bits outside a register's fields read 0 and are ignored on
+write. A write to ``COMMAND`` of a value other than 1 or 2 is acknowledged at once.
 ``COMMAND_RESULT`` changes only when an install finishes.
 
 .. list-table::
@@ -523,7 +534,8 @@ ignored. A write to ``COMMAND`` of a value other than 1 or 2 is acknowledged at 
      - TICK_DIVIDER
      - RW
      - 0x14FFF
-     - bits 19:0: core cycles per tick minus 1 (reset: 100 us ticks)
+     - bits 19:0: core cycles per tick minus 1 (reset: 100 us ticks); a write takes
+       effect on the tick in progress
    * - 0x00C
      - STATUS
      - RO
@@ -596,12 +608,12 @@ ignored. A write to ``COMMAND`` of a value other than 1 or 2 is acknowledged at 
      - LOOKUP_HITS
      - RO
      - 0
-     - lookups that hit
+     - data lookups that hit
    * - 0x094
      - EVICTIONS
      - RO
      - 0
-     - valid contexts evicted
+     - valid contexts evicted, by data lookups and installs
    * - 0x098
      - LOOKUP_LATENCY_MAX
      - RO
@@ -646,16 +658,19 @@ stays 0 while ``rst_reg_n`` is asserted.
    * - reset alone
      - effect
    * - ``rst_dec_n``
-     - The ingress FIFO empties. If a block was being received, the core side ends it as
-       cut short: the subPDU in progress is dropped with status truncated and its cells are
-       freed. ``in_tready`` rises again a few cycles after the release.
+     - The ingress FIFO empties, and beats still in it are lost. A block of which the core
+       has taken a beat, but not its last, ends as cut short: the subPDU in progress is
+       dropped with status truncated and its cells are freed. While the core side is ready,
+       ``in_tready`` rises within 8 ``clk_dec`` cycles of the release.
    * - ``rst_core_n``
-     - Every context, counter, queue and register of the core domain is cleared, and the
-       cell pool is rebuilt (256 cycles). ``in_tready`` is 0 until both sides are out of
-       reset and the pool is ready. If the decoder was in the middle of a block, the rest of
-       that block, through ``in_tlast``, is accepted and discarded. A register access that
-       was waiting for the core, or was in progress, is served from its start after the
-       release, so a ``COMMAND`` write runs after the reset.
+     - Every context, counter, queue and register of the core domain is cleared, the
+       ingress FIFO empties, and the cell pool is rebuilt (256 cycles). ``in_tready`` is 0
+       until both sides are out of reset and the pool is ready, and rises within 450 ns of
+       the release. If the decoder was in the middle of a block, the rest of that block,
+       through ``in_tlast``, is accepted and discarded. A register access that was waiting
+       for the core, or was in progress, is served from its start after the release, so a
+       ``COMMAND`` write runs after the reset. An access is complete once ``reg_ack`` has
+       risen.
    * - ``rst_reg_n``
      - The register side returns to idle. A command that the core is running is finished
        but not acknowledged, so no acknowledge of an old access completes a new one. The

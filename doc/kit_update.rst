@@ -170,7 +170,8 @@ started from -49.7 ps of setup at SS with 99 slew and capacitance misses, agains
 pass does not remove buffers (GRT-0703 stopped it once, in run rel11-c), and the third pass
 repeats its rounds until the setup slack with unchanged nets extracted reaches 10 ps. Run
 rel11-c had applied the same stages to rel11-c's frozen design (-30.8 ps at the start, +11.5 ps
-signed off, 27.88 mW; ``runs/rel11c.rst``).
+signed off, 27.88 mW; ``runs/rel11c.rst``). Timing and power figures here are estimates on the
+SRAMs' typical view (``tt_1.0_25.0``), which every corner uses with a 10% derate.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,7 @@ signed off, 27.88 mW; ``runs/rel11c.rst``).
      - 21.6 ps on registers, 36.8 ps on gates (limit 55 ps)
      - not timed
      - 24.2 ps on registers (limit 60 ps), 39.2 ps on gates; the tree was left as frozen
-   * - power at the workload run (goal at most 34.0 mW)
+   * - power at the workload run (goal at most 34.0 mW), estimate
      - 27.11 mW
      -
      - 27.52 mW

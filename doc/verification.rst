@@ -84,8 +84,9 @@ Checks
 Every run checks the following at the ports, whatever its scenario.
 
 * Descriptors are compared field by field with the model, in order. An eviction
-  descriptor may come up to four places early, because the eviction happens at lookup
-  while up to two earlier PDUs may still complete. Descriptors of one flush, and those of
+  descriptor is accepted up to four places early, a tolerance wider than the order that
+  the interface gives. The length of a truncated descriptor after a decoder reset depends
+  on timing, so it is left out of the compare. Descriptors of one flush, and those of
   the expiry-against-eviction trials, are accepted in any order, because the
   specification leaves the order within a flush and the timing of the sweep free.
 * Data beats are compared byte for byte under ``tkeep``, with ``tkeep`` and ``tlast``, in
@@ -244,17 +245,10 @@ Decisions taken where the specification is silent
 The model takes the following readings. They are listed so that the specification can
 state them.
 
-* A truncated data subPDU reports as its length the payload bytes received after the RLC
-  header. After a decoder reset that number depends on timing, so the bench leaves it out.
-* A malformed UMD PDU reports ``L`` minus its RLC header length, at least 0.
-* A transport block discarded as malformed is still counted in ``BLOCKS``.
 * A no-buffer drop of a complete SDU or a first segment gives one descriptor. A middle or
   last segment gives two: the open SDU with the bytes it held, then the segment.
-* An install over a context leaves its pseudo-LRU as any other lookup does, and a flush
-  leaves the pseudo-LRU as it is.
+* An install over a context leaves its pseudo-LRU as any other lookup does.
 * An install with ``LINK_CONFIG[31]`` clear still loads ``LINK_COUNT`` as the reference.
-* A context without a key computes COUNT like a keyed one, and its descriptors carry it.
-* Evictions are counted in ``EVICTIONS`` whether a data subPDU or an install made them.
 * At least three entries fit between reassembly and the egress reader, so two held PDUs
   and a drop do not stall reassembly.
 

@@ -9,6 +9,8 @@ limits' 2 mW for each SRAM. ``make power-table`` (``scripts/clock_cells.tcl`` an
 to the check's ``power_mw``. Clock tree buffers are the buffers and inverters reached from the
 three clock ports through buffers and clock gates; other buffers are every other BUF, HB and INV
 cell. The SRAM rows give each part's select duty, the duty of its ``ce_in`` pin in the workload.
+Every figure here is an estimate: the SRAM parts have a typical view only (``tt_1.0_25.0``),
+and their clock-pin energy and leakage come from it.
 
 Release 1.0 (run base-1)
 ========================

@@ -8,6 +8,9 @@ uncertainty of the specification, scan flops and clock gates in, and ideal clock
 no clock tree is built before run route-1. Hold is not judged before the tree. Area is the placed
 standard-cell area; utilization counts cells and macros over the core.
 
+The SRAM parts have a typical view only (``tt_1.0_25.0``), which every corner uses with a 10%
+derate, so the timing and power figures of every run are estimates that rest on it.
+
 .. list-table::
    :header-rows: 1
 

@@ -18,7 +18,7 @@ design's layout is `runs/slrx_rel11d.png`; release 1.0's are `runs/slrx_release1
 **Status: release 1.1 is commit baa8fdf, release 1.0 is commit 1291b53.**
 
 Release 1.1 (power recovery) draws 27.11 mW in the frozen design and 27.52 mW after the
-kit-update ECO at the bench's workload run, against 44.97 and 45.40 mW in release 1.0 and the
+kit-update ECO (estimates on the SRAMs' typical views, see below) at the bench's workload run, against 44.97 and 45.40 mW in release 1.0 and the
 specification's goal of at most 34.0 mW, at the same function, timing targets and outline. Its
 databases are those of run rel11-d (`runs/rel11d.rst`), on the 15-core AMD EPYC machine
 (`lscpu` in the run record):
@@ -100,12 +100,18 @@ nets shorted to a flop that a post-route pass had resized and moved, and `make c
 failed on an SRAM gate at 72.3 ps at TT, which led to the gate-pin split and the net-to-cell
 markers of the check rounds above.
 
-Release 1.1's figures (run rel11-d):
+Release 1.1's figures (run rel11-d) follow. The three SRAM parts have a typical view only
+(`tt_1.0_25.0`), which every corner uses with a 10% derate, so every setup, hold and power
+figure of this page, in the text and in the tables, is an estimate that rests on those typical
+views. A macro that scaled like the kit's cells (about 1.4 times slower at SS than at TT)
+would read about 60 ps slower than timed, more than the setup margin of a path that starts at
+a macro.
 
-- frozen design: setup +26.2 ps at SS, hold +3.1 ps at FF, worst clock-pin slew at TT 21.6 ps on
-  registers and 36.8 ps on gates, **27.11 mW** at the workload run;
-- kit-update ECO at the raised rules: setup +8.9 ps at SS, hold +5.46 ps at FF, 24.2 ps on
-  registers and 39.2 ps on gates at TT, **27.52 mW**, 0 banned, 0.38% changed;
+- frozen design: setup +26.2 ps at SS (estimate), hold +3.1 ps at FF (estimate), worst clock-pin slew at TT 21.6 ps on
+  registers and 36.8 ps on gates, **27.11 mW** at the workload run (estimate);
+- kit-update ECO at the raised rules: setup +8.9 ps at SS (estimate), hold +5.46 ps at FF
+  (estimate), 24.2 ps on registers and 39.2 ps on gates at TT, **27.52 mW** (estimate), 0
+  banned, 0.38% changed;
 - clk_core at SS: skew 106.0 ps, insertion delay 314.1 to 420.1 ps, 1,641 tree buffers (ECO:
   105.5 ps, 324.2 to 429.7 ps; rel11-c: 141.7 ps, 305.5 to 447.2 ps, 1,695; release 1.0:
   97.9 ps, 270.3 to 368.2 ps, 1,545), see the open items.
@@ -126,11 +132,13 @@ Figures name the run in `runs/runs.rst` that made them. All come from run releas
 ECO's from its ECO sign-off (`signoff run signoff/slrx_eco.toml --record -j 8` at the raised
 extraction rules), or, where a make target is named, from that target in the same make run.
 
+Setup, hold and power figures in the tables below are estimates on the SRAMs' typical views.
+
 | target | limit | frozen design (release-1) | kit-update ECO (release-1) |
 |---|---|---|---|
-| core clock | 1162.574 ps | setup slack +25.2 ps at SS with 5% OCV, routed and extracted; `make report` gives +25.2 ps too (rebuild-1: +25.4 ps, route-3: -32.1 ps) | setup slack +12.0 ps at SS with the raised rules; `make eco-kit-report` gives +12.0 ps too (kit-7: +6.35 ps) |
-| hold, functional mode | 0 ps | +8.28 ps at FF, +19.1 ps at TT, +29.4 ps at SS | +5.68 ps at FF, +18.3 ps at TT, +25.5 ps at SS |
-| hold, shift mode | 0 ps | +8.28 ps at FF, +24.4 ps at SS (route-3: -22.5 ps) | +5.68 ps at FF, +25.5 ps at SS |
+| core clock (estimate) | 1162.574 ps | setup slack +25.2 ps at SS with 5% OCV, routed and extracted; `make report` gives +25.2 ps too (rebuild-1: +25.4 ps, route-3: -32.1 ps) | setup slack +12.0 ps at SS with the raised rules; `make eco-kit-report` gives +12.0 ps too (kit-7: +6.35 ps) |
+| hold, functional mode (estimate) | 0 ps | +8.28 ps at FF, +19.1 ps at TT, +29.4 ps at SS | +5.68 ps at FF, +18.3 ps at TT, +25.5 ps at SS |
+| hold, shift mode (estimate) | 0 ps | +8.28 ps at FF, +24.4 ps at SS (route-3: -22.5 ps) | +5.68 ps at FF, +25.5 ps at SS |
 | global route overflow | 0 | 0 | 0 in every incremental global route of the ECO |
 | detailed route | no marker | 0 markers; drc, lvs and routing checks pass | 0 router markers in every ECO route; drc, lvs and routing checks pass (one marker of the fix stage's own check stays, see the open items) |
 | clock-pin slew | 60 ps at TT | met (sign-off figure `clock_slew_ps` 42.3 ps) | met (50.4 ps); the clock tree kept as frozen (frozen keep `clock_tree` passes) |
@@ -149,7 +157,7 @@ extraction rules), or, where a make target is named, from that target in the sam
 | scan shift through every chain | every chain | 16 of 16 on the final database (`make check-scan`) | 16 of 16 on the final database (`make check-scan`) |
 | no unknown control output after reset (four-state) | none | none (`make check-reset-x`) | not run on the ECO (RTL and sequential cells as frozen) |
 | static IR drop | 2% on VDD and VSS | 1.08% | 1.08% |
-| power | | 44.97 mW | 45.40 mW |
+| power (estimate) | | 44.97 mW | 45.40 mW |
 | bench coverage, mutants | 90%; 26 of 30 | lines 100%, branches 99.4%; 27 of 30 | same RTL; the ECO sign-off's coverage and mutants checks pass (27 of 30) |
 | banned cells after the kit update | 0 | 18,935 in release-1's frozen final database (17,118 RVT, 232 LVT, 1,585 SLVT one-third drives; no SLVT scan flop) | 0 of 58,647 instances in the ECO's final netlist (`make check-banned`) |
 | changed instances in the ECO | under 10% | | 0.42% (239 of 57,543: 108 resized, 131 added, none moved or removed; 18,935 replacements left out); macros and special wiring as frozen (`make check-changes` on the final database) |
@@ -159,9 +167,9 @@ targets:
 
 | figure | release 1.0, frozen (release-1; base-1 for the tree stage) | release 1.1, frozen (rel11-d) | release 1.0, ECO (release-1) | release 1.1, ECO (rel11-d) |
 |---|---|---|---|---|
-| power at the workload run (goal at most 34.0 mW) | 44.97 mW (base-1: 44.972 mW) | 27.11 mW | 45.40 mW | 27.52 mW |
-| setup at SS, extracted | +25.2 ps | +26.2 ps | +12.0 ps | +8.9 ps |
-| hold at FF | +8.28 ps | +3.1 ps | +5.68 ps | +5.46 ps |
+| power at the workload run (goal at most 34.0 mW), estimate | 44.97 mW (base-1: 44.972 mW) | 27.11 mW | 45.40 mW | 27.52 mW |
+| setup at SS, extracted, estimate | +25.2 ps | +26.2 ps | +12.0 ps | +8.9 ps |
+| hold at FF, estimate | +8.28 ps | +3.1 ps | +5.68 ps | +5.46 ps |
 | worst register clock-pin slew at TT | 42.3 ps | 21.6 ps | 50.4 ps | 24.2 ps |
 | worst clock-gate clock-pin slew at TT (`make clock-skew`) | | 36.8 ps | | 39.2 ps |
 | clk_core insertion delay and skew at SS (`make clock-skew`) | 270.3 to 368.2 ps, 97.9 ps | 314.1 to 420.1 ps, 106.0 ps | 277.2 to 379.4 ps, 102.2 ps | 324.2 to 429.7 ps, 105.5 ps at the raised rules |
