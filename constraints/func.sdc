@@ -93,10 +93,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # test ports
 # the chains stand still in functional operation, so their ends are bounded like asynchronous pins
-# Each chain end is timed against the clock of the flop that drives it: the stitcher orders
-# the flops by domain, so decoder flops end chain 0 and register-port flops end chain 15.
+# Each chain start and end is timed against the clock of the flop at that end: the stitcher orders
+# the flops by domain, decoder first, so chain 0 is decoder flops, chain 1 starts with them and
+# register-port flops end chain 15.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside 0 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}[at_mean_arrival clk_dec] 0 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$outside 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}[at_mean_arrival clk_dec] 0 [get_ports {scan_out[0]}]
 set_output_delay {*}[at_mean_arrival clk_reg] 0 [get_ports {scan_out[15]}]

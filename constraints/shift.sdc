@@ -28,11 +28,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_256x32}]
 
 # scan chains, 4.0 ns each side of the tester
+# Each chain start and end is timed against the clock of the flop at that end: the stitcher orders
+# the flops by domain, decoder first, so chain 0 is decoder flops, chain 1 starts with them and
+# register-port flops end chain 15.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-# Each chain end is timed against the clock of the flop that drives it: the stitcher orders
-# the flops by domain, so decoder flops end chain 0 and register-port flops end chain 15.
+set core_chain_starts [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}$outside -max 4000 $core_chain_starts
+set_input_delay {*}$outside -min 0 $core_chain_starts
+set_input_delay {*}[at_mean_arrival clk_dec] -max 4000 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}[at_mean_arrival clk_dec] -min 0 [get_ports {scan_in[0] scan_in[1]}]
 set core_chain_ends [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$outside -max 4000 $core_chain_ends
 set_output_delay {*}$outside -min 0 $core_chain_ends

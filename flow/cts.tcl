@@ -213,8 +213,9 @@ report_slack "setup repair"
 
 # The SRAM pins' 50 ps hold is in their Liberty. The margin covers the spread between the flow's estimate and extraction.
 # The scan inputs are static in functional operation, so func.sdc drops their hold check. In shift the
-# tester changes them 0 ps after the core clock's mean arrival, as func.sdc times them, and a chain's
-# first flop can sit deep in a gated tree; so their hold check is put back while hold is repaired.
+# tester changes them 0 ps after the mean arrival of the clock of each chain's first flop, as func.sdc
+# times them, and that flop can sit deep in a gated tree; so their hold check is put back while hold
+# is repaired.
 set start [clock seconds]
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin 5 -verbose

@@ -341,12 +341,13 @@ check chains {
 }
 
 # Each mode's SDC is run in an interpreter of its own, with its commands reduced to what
-# names a clock or an output delay, so that the clocks come from the files as written.
-proc output_clocks {file} {
+# names a clock or a port delay, so that the clocks come from the files as written.
+proc port_delay_clocks {file} {
     set reader [interp create]
     $reader eval {
         set clock_ports {}
         set output_clocks {}
+        set input_clocks {}
         proc unknown {args} {
             return ""
         }
@@ -376,7 +377,13 @@ proc output_clocks {file} {
             }
         }
         proc set_output_delay {args} {
-            global output_clocks
+            port_delay output_clocks {*}$args
+        }
+        proc set_input_delay {args} {
+            port_delay input_clocks {*}$args
+        }
+        proc port_delay {table args} {
+            upvar #0 $table delays
             set clock ""
             set add 0
             set sides {max min}
@@ -397,10 +404,10 @@ proc output_clocks {file} {
             }
             foreach pattern [lindex $words end] {
                 foreach side $sides {
-                    if {$add && [dict exists $output_clocks $pattern $side]} {
-                        dict lappend output_clocks $pattern $side $clock
+                    if {$add && [dict exists $delays $pattern $side]} {
+                        dict lappend delays $pattern $side $clock
                     } else {
-                        dict set output_clocks $pattern $side [list $clock]
+                        dict set delays $pattern $side [list $clock]
                     }
                 }
             }
@@ -410,15 +417,15 @@ proc output_clocks {file} {
     set text [read $stream]
     close $stream
     $reader eval $text
-    set result [list [$reader eval {set clock_ports}] [$reader eval {set output_clocks}]]
+    set result [list [$reader eval {set clock_ports}] [$reader eval {set output_clocks}] [$reader eval {set input_clocks}]]
     interp delete $reader
     return $result
 }
 
 # clocks that an SDC gives one port, from patterns that treat brackets as bus indices
-proc clocks_of_port {output_clocks port} {
+proc clocks_of_port {delay_clocks port} {
     set clocks {}
-    dict for {pattern sides} $output_clocks {
+    dict for {pattern sides} $delay_clocks {
         if {$pattern ne $port && ![string match [string map {[ {\[} ] {\]}} $pattern] $port]} continue
         dict for {side names} $sides {
             lappend clocks {*}$names
@@ -476,9 +483,9 @@ proc chain_end {port} {
     }
 }
 
-# The stitcher orders flops by domain, so the first and last chains end on decoder and register-port
-# flops. The SDCs time each scan output against a clock of their own choosing, and nothing else
-# ties the two together.
+# The stitcher orders flops by domain, so the first chains start and end on decoder flops and the
+# last ends on register-port flops. The SDCs time each scan input and output against a clock of
+# their own choosing, and nothing else ties the two together.
 if {[info exists ::env(SCAN_SDC)]} {
     set scan_sdc $::env(SCAN_SDC)
 } else {
@@ -487,16 +494,26 @@ if {[info exists ::env(SCAN_SDC)]} {
 
 check scan-domains {
     set ends {}
+    set starts {}
     for {set chain 0} {$chain < 16} {incr chain} {
         set last [chain_end "scan_out\[$chain\]"]
         if {$last eq "NULL" || [$last findITerm CLK] eq "NULL"} {
             error "scan_out\[$chain\] is not driven by a flop or a latch"
         }
         dict set ends $chain [list [$last getName] [clock_port_of $last]]
+        set term [$block findBTerm "scan_in\[$chain\]"]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            error "no scan_in\[$chain\]"
+        }
+        set first [next_element [$term getNet]]
+        if {$first eq "NULL"} {
+            error "scan_in\[$chain\] reaches no flop or latch"
+        }
+        dict set starts $chain [list [[$first getInst] getName] [clock_port_of [$first getInst]]]
     }
     set problems {}
     foreach file $scan_sdc {
-        lassign [output_clocks $file] clock_ports output_clocks
+        lassign [port_delay_clocks $file] clock_ports output_clocks input_clocks
         set name [file tail $file]
         dict for {chain end} $ends {
             lassign $end inst port
@@ -509,25 +526,41 @@ check scan-domains {
                 lappend problems "scan_out\[$chain\] is timed on [join $port_clocks {, }] in $name, chain $chain ends on $port ($inst)"
             }
         }
+        dict for {chain start} $starts {
+            lassign $start inst port
+            set port_clocks [lmap clock [clocks_of_port $input_clocks "scan_in\[$chain\]"] {
+                expr {[dict exists $clock_ports $clock] ? [dict get $clock_ports $clock] : "virtual $clock"}
+            }]
+            if {![llength $port_clocks]} {
+                lappend problems "scan_in\[$chain\] has no input delay in $name"
+            } elseif {$port_clocks ne [list $port]} {
+                lappend problems "scan_in\[$chain\] is timed on [join $port_clocks {, }] in $name, chain $chain starts on $port ($inst)"
+            }
+        }
     }
     if {[llength $problems]} {
         error "[lindex $problems 0] ([llength $problems] mismatches)"
     }
-    set chains_of {}
-    dict for {chain end} $ends {
-        dict lappend chains_of [lindex $end 1] $chain
-    }
     set summary {}
-    dict for {port chains} $chains_of {
-        set first [lindex $chains 0]
-        set final [lindex $chains end]
-        if {[llength $chains] > 2 && $final - $first + 1 == [llength $chains]} {
-            lappend summary "chains $first to $final on $port"
-        } else {
-            lappend summary "chain [join $chains {, }] on $port"
+    foreach {side table} [list end $ends start $starts] {
+        set chains_of {}
+        dict for {chain element} $table {
+            dict lappend chains_of [lindex $element 1] $chain
         }
+        set parts {}
+        dict for {port chains} $chains_of {
+            set first [lindex $chains 0]
+            set final [lindex $chains end]
+            if {[llength $chains] > 2 && $final - $first + 1 == [llength $chains]} {
+                lappend parts "chains $first to $final"
+            } else {
+                lappend parts "[expr {[llength $chains] > 1 ? "chains" : "chain"}] [join $chains { and }]"
+            }
+            lset parts end "[lindex $parts end] [expr {[llength $chains] > 1 ? $side : "${side}s"}] on $port"
+        }
+        lappend summary [join $parts {, }]
     }
-    format "%s, as %s time their scan outputs" [join $summary {; }] [join [lmap file $scan_sdc {file tail $file}] { and }]
+    format "%s, as %s time their scan ports" [join $summary {; }] [join [lmap file $scan_sdc {file tail $file}] { and }]
 }
 
 check layers {

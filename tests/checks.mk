@@ -23,7 +23,8 @@ check-scan-bad:
 	grep -E "FAIL chain 5: [0-9]+ cycles, not inverted; expected [0-9]+ cycles, inverted" $(SCAN_BUILD)/check_scan_bad.log
 
 # every chain end timed on clk_core, while chains 0 and 15 end on decoder and register-port flops;
-# both the floorplan check and the scan check must refuse it
+# both the floorplan check and the scan check must refuse it, and the floorplan check must refuse
+# every chain start timed on clk_core, while chains 0 and 1 start on decoder flops
 check-scan-domains-bad:
 	mkdir -p $(SCAN_BUILD) $(BUILD)/logs
 	! SCAN_SDC=tests/cases/scan_out_core.sdc FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/3_place.odb \
@@ -32,6 +33,9 @@ check-scan-domains-bad:
 	! FLOW_HOME=$(FLOW_HOME) python3 scripts/scan_shift.py $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt $(SCAN_BUILD)/domains_bad \
 		--sdc tests/cases/scan_out_core.sdc > $(SCAN_BUILD)/check_scan_domains_bad.log 2>&1
 	grep "FAIL domain 15: scan_out\[15\] is timed on clk_core in scan_out_core.sdc, chain 15 ends on clk_reg" $(SCAN_BUILD)/check_scan_domains_bad.log
+	! SCAN_SDC=tests/cases/scan_in_core.sdc FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/3_place.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_starts_bad.log 2>&1
+	grep "FAIL scan-domains: scan_in\[0\] is timed on clk_core in scan_in_core.sdc, chain 0 starts on clk_dec" $(BUILD)/logs/check_floorplan_starts_bad.log
 
 check-reset-x:
 	mkdir -p $(RESETX_BUILD)
