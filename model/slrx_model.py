@@ -420,6 +420,8 @@ class Engine:
         if truncated:
             discarded = max(0, len(payload) - header)
             mask = FULL_MASK & ~LENGTH_FIELD if free_length else None
+            if si == 1 and context.open and length >= header + pdcp_header:
+                out += self.truncated_first(index, length, payload, free_length)
             out.append(Output(STATUS["truncated"], index, key, 0 if free_length else discarded,
                               keyed=context.keyed, mask=mask))
             return out
@@ -448,7 +450,7 @@ class Engine:
 
         if si == 1:
             if context.open:
-                out.append(self.drop_open(index, "superseded"))
+                out.append(self.drop_open(index, "superseded", returned=True))
             if not self.allocate(cells_for(len(data))):
                 out.append(Output(STATUS["no_buffer"], index, key, len(data), keyed=context.keyed))
                 return out
@@ -478,10 +480,31 @@ class Engine:
             out.append(self.deliver(index, sdu))
         return out
 
-    def drop_open(self, index, status):
+    def truncated_first(self, index, length, payload, free_length):
+        """A first segment cut short on a context with an open SDU. The writer learns of the
+        cut only at the last beat, so when the words written before it need more cells than
+        are free, the open SDU has already been dropped to lend its cells."""
+        if free_length:
+            if cells_for(length) <= self.free:
+                return []
+            raise Nondeterministic("cut first segment whose received length is not known")
+        beats = (len(payload) + 15) // 16
+        need = cells_for(16 * max(0, beats - 2))
+        if need <= self.free:
+            return []
+        if need <= self.free + sum(self.pending):
+            raise Nondeterministic("cut first segment waits on cells that egress frees")
+        return [self.drop_open(index, "superseded", returned=True)]
+
+    def drop_open(self, index, status, returned=False):
+        """returned: the writer gives the chain back before its next record starts, and
+        that record waits for it, so the cells count as free at once."""
         context = self.contexts[index]
         held = len(context.sdu)
-        self.release_later(cells_for(held))
+        if returned:
+            self.free += cells_for(held)
+        else:
+            self.release_later(cells_for(held))
         context.open = False
         context.sdu = bytearray()
         return Output(STATUS[status], index, context.key, held, keyed=context.keyed)
