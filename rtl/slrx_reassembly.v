@@ -286,6 +286,7 @@ module slrx_reassembly (
   reg  [7:0]  current_cell;
   reg  [7:0]  new_head;
   reg  [15:0] received;
+  reg         open_done;
 
   wire in_data = (writer == WRITER_DATA);
   wire in_tail = (writer == WRITER_TAIL);
@@ -299,8 +300,15 @@ module slrx_reassembly (
 
   wire want = in_data ? (pay_valid && beat_writes) : (in_tail && writing);
   wire want_cell = want && need_cell;
-  wire blocked = want_cell && !alloc_ready && !alloc_none;
-  wire lost = want_cell && alloc_none;
+  wire dry = want_cell && alloc_none;
+
+  // a first segment that finds the pool dry returns the chain of the sdu it supersedes, then
+  // waits for those cells, because the finish would drop that sdu anyway
+  wire lend = dry && (act_action == ACTION_OPEN) && act_open && !open_done;
+  wire lend_go = lend && writer_slot && release_free;
+
+  wire blocked = want_cell && !alloc_ready && (!alloc_none || lend);
+  wire lost = dry && !lend;
 
   wire take_beat = in_data && pay_valid && !blocked;
   wire word_go = want && !blocked && !lost;
@@ -495,7 +503,6 @@ module slrx_reassembly (
   wire need_key = act_install && cmd_keyed;
 
   reg waited;
-  reg open_done;
   reg segment_done;
   reg key_done;
 
@@ -537,7 +544,7 @@ module slrx_reassembly (
       if (wait_go) begin
         waited <= 1'b1;
       end
-      if (open_go) begin
+      if (open_go || lend_go) begin
         open_done <= 1'b1;
       end
       if (segment_go) begin
@@ -600,7 +607,7 @@ module slrx_reassembly (
     if (act_install) begin
       final_state = {cmd_count, 1'b1, cmd_keyed, cmd_config, 74'd0};
     end else if (truncated || act_malformed) begin
-      final_state = act_state;
+      final_state = open_done ? closed : act_state;
     end else if (act_supersede) begin
       final_state = closed;
     end else if (act_deliver) begin
@@ -667,7 +674,7 @@ module slrx_reassembly (
   always @(posedge clk) begin
     if (!rst_n) begin
       cq_valid <= 1'b0;
-    end else if ((cq_free && sweep_entry_valid) || start_evict || open_go || segment_go) begin
+    end else if ((cq_free && sweep_entry_valid) || start_evict || open_go || lend_go || segment_go) begin
       cq_valid <= 1'b1;
     end else if (cq_ready) begin
       cq_valid <= 1'b0;
@@ -689,7 +696,7 @@ module slrx_reassembly (
       cq_length <= {1'b0, victim_held};
       cq_count <= pend_state[95] ? pend_state[127:96] : 32'd0;
       cq_keyed <= pend_state[94];
-    end else if (open_go) begin
+    end else if (open_go || lend_go) begin
       cq_status <= open_status;
       cq_index <= act_index;
       cq_key <= act_key;
@@ -715,7 +722,7 @@ module slrx_reassembly (
   always @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
-    end else if ((start_evict && victim_open) || open_go || (segment_go && segment_release)) begin
+    end else if ((start_evict && victim_open) || open_go || lend_go || (segment_go && segment_release)) begin
       release_valid <= 1'b1;
     end else if (release_ready) begin
       release_valid <= 1'b0;
@@ -726,7 +733,7 @@ module slrx_reassembly (
     if (start_evict && victim_open) begin
       release_head <= pend_state[34:27];
       release_tail <= pend_state[42:35];
-    end else if (open_go) begin
+    end else if (open_go || lend_go) begin
       release_head <= act_state[34:27];
       release_tail <= open_tail;
     end else if (segment_go && segment_release) begin
