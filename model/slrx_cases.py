@@ -266,9 +266,84 @@ def segments_run():
         run.block(source, destination, [(lcid, part)])
     run.drain()
 
+    # with every context cleared, a first segment that needs the cells of the SDU that it
+    # supersedes
+    run.flush()
+    run.drain()
+    supersede(run)
+
     run.cell_audit()
     run.finish()
     return run
+
+
+def supersede(run):
+    """A first segment on a context whose open SDU holds the cells that it needs."""
+    rng = run.rng
+    keys = keys_spread(rng, 16, per_set=1)
+    target, other = keys[0], keys[1]
+
+    def first(sn, size):
+        return rlc_segment(1, sn, 0, pdcp_data(rng, 12, sn, size))
+
+    def fill(target_size=1024):
+        for number, (source, destination, lcid) in enumerate(keys[:16]):
+            size = target_size if number == 0 else 1024
+            run.block(source, destination, [(lcid, first(5, size))])
+
+    def make_room():
+        # a last segment of another SN drops the other context's SDU
+        source, destination, lcid = other
+        run.block(source, destination, [(lcid, rlc_segment(2, 9, 1024, bytes(10)))])
+        run.drain()
+
+    def clear():
+        run.flush()
+        run.drain()
+
+    # every cell held by open SDUs, then a first segment on one of those contexts takes the
+    # cells of the SDU it supersedes; its SDU then completes
+    for size in (1024, 3, 2, 64):
+        fill()
+        source, destination, lcid = target
+        sdu = pdcp_data(rng, 12, 6, size + 200)
+        parts = segments(sdu, 6, [size])
+        mark = len(run.outputs)
+        run.block(source, destination, [(lcid, parts[0])])
+        assert [(o.status, o.length) for o in run.outputs[mark:]] == [(STATUS["superseded"], 1024)]
+        make_room()
+        run.block(source, destination, [(lcid, parts[1])])
+        assert run.outputs[-1].status == STATUS["unkeyed"] and run.outputs[-1].data == sdu
+        clear()
+
+    # six cells free and ten held by the superseded SDU: sixteen are needed, then seventeen
+    for size, lost in ((1024, False), (1088, True)):
+        fill(640)
+        source, destination, lcid = target
+        mark = len(run.outputs)
+        run.block(source, destination, [(lcid, first(6, size))])
+        statuses = [o.status for o in run.outputs[mark:]]
+        assert statuses == [STATUS["superseded"]] + [STATUS["no_buffer"]] * lost, statuses
+        run.drain()
+        clear()
+
+    # a first segment cut by the end of its block, after two beats (no word written) and
+    # after three and nineteen beats, which need a cell and so have dropped the open SDU
+    for received in (32, 33, 300):
+        fill()
+        source, destination, lcid = target
+        body = first(6, 1024)
+        raw = (build_raw(source, destination, [])
+               + bytes([0x40 | lcid, len(body) >> 8, len(body) & 0xFF]) + body[:received])
+        mark = len(run.outputs)
+        run.block(source, destination, [], raw=raw)
+        statuses = [o.status for o in run.outputs[mark:]]
+        dropped = received > 32
+        assert statuses == [STATUS["superseded"]] * dropped + [STATUS["truncated"]], statuses
+        # a following middle segment of the old SDU is appended only if the SDU was kept
+        run.block(source, destination, [(lcid, rlc_segment(3, 5, 1024, bytes(30)))])
+        run.drain()
+        clear()
 
 
 # eviction
@@ -895,80 +970,6 @@ def malformed():
     return run
 
 
-def supersede():
-    run = Run("supersede", 1111)
-    rng = run.rng
-    run.start()
-    keys = keys_spread(rng, 16, per_set=1)
-    target, other = keys[0], keys[1]
-
-    def first(sn, size):
-        return rlc_segment(1, sn, 0, pdcp_data(rng, 12, sn, size))
-
-    def fill(target_size=1024):
-        for number, (source, destination, lcid) in enumerate(keys[:16]):
-            size = target_size if number == 0 else 1024
-            run.block(source, destination, [(lcid, first(5, size))])
-
-    def make_room():
-        # a last segment of another SN drops the other context's SDU
-        source, destination, lcid = other
-        run.block(source, destination, [(lcid, rlc_segment(2, 9, 1024, bytes(10)))])
-        run.drain()
-
-    def clear():
-        run.flush()
-        run.drain()
-
-    # every cell held by open SDUs, then a first segment on one of those contexts takes the
-    # cells of the SDU it supersedes; its SDU then completes
-    for size in (1024, 3, 2, 64):
-        fill()
-        source, destination, lcid = target
-        sdu = pdcp_data(rng, 12, 6, size + 200)
-        parts = segments(sdu, 6, [size])
-        mark = len(run.outputs)
-        run.block(source, destination, [(lcid, parts[0])])
-        assert [(o.status, o.length) for o in run.outputs[mark:]] == [(STATUS["superseded"], 1024)]
-        make_room()
-        run.block(source, destination, [(lcid, parts[1])])
-        assert run.outputs[-1].status == STATUS["unkeyed"] and run.outputs[-1].data == sdu
-        clear()
-
-    # six cells free and ten held by the superseded SDU: sixteen are needed, then seventeen
-    for size, lost in ((1024, False), (1088, True)):
-        fill(640)
-        source, destination, lcid = target
-        mark = len(run.outputs)
-        run.block(source, destination, [(lcid, first(6, size))])
-        statuses = [o.status for o in run.outputs[mark:]]
-        assert statuses == [STATUS["superseded"]] + [STATUS["no_buffer"]] * lost, statuses
-        run.drain()
-        clear()
-
-    # a first segment cut by the end of its block, after two beats (no word written) and
-    # after three and nineteen beats, which need a cell and so have dropped the open SDU
-    for received in (32, 33, 300):
-        fill()
-        source, destination, lcid = target
-        body = first(6, 1024)
-        raw = (build_raw(source, destination, [])
-               + bytes([0x40 | lcid, len(body) >> 8, len(body) & 0xFF]) + body[:received])
-        mark = len(run.outputs)
-        run.block(source, destination, [], raw=raw)
-        statuses = [o.status for o in run.outputs[mark:]]
-        dropped = received > 32
-        assert statuses == [STATUS["superseded"]] * dropped + [STATUS["truncated"]], statuses
-        # a following middle segment of the old SDU is appended only if the SDU was kept
-        run.block(source, destination, [(lcid, rlc_segment(3, 5, 1024, bytes(30)))])
-        run.drain()
-        clear()
-
-    run.cell_audit()
-    run.finish()
-    return run
-
-
 def build_raw(source, destination, items):
     data = bytearray([0, (source >> 16) & 0xFF, (source >> 8) & 0xFF, (destination >> 16) & 0xFF])
     for lcid, payload in items:
@@ -1138,7 +1139,6 @@ RUNS = collections.OrderedDict([
     ("nea2", nea2_run),
     ("backpressure", backpressure),
     ("malformed", malformed),
-    ("supersede", supersede),
     ("reset_dec", reset_dec),
     ("reset_core", reset_core),
     ("reset_reg", reset_reg),
