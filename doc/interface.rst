@@ -313,8 +313,11 @@ Segments are packed end to end, so an SDU takes ceil(bytes / 64) cells. A droppe
 chain is returned at the drop, and a delivered PDU's once egress has read its last word.
 When no cell is free for a segment's data and no chain is being returned, the segment and
 the SDU that it belongs to are dropped with status no buffer. While a chain is being
-returned the segment waits for it. A truncated subPDU leaves the context as it was,
-including an open SDU that the subPDU would otherwise have superseded.
+returned the segment waits for it. A first segment that finds no cell free first drops the
+open SDU that it supersedes and then waits for that SDU's cells. A truncated subPDU leaves
+the context as it was, including an open SDU that the subPDU would otherwise have
+superseded, unless it is a first segment that had already dropped that SDU for its cells,
+which leaves the context with no open SDU.
 
 An open SDU expires when it has been open for t-Reassembly. The sweep visits every context
 in increasing index, once each 256 lookup rounds (1,024 core cycles), and drops an SDU whose
