@@ -262,6 +262,14 @@ never happens is proved (see below). The bench does not judge HFN wrap at either
 subheaders, skipped subPDUs whose subheader ends the block, or a register write cut by
 ``rst_reg_n``, whose effect the specification leaves free.
 
+A first segment that finds no cell free drops the SDU it supersedes through the descriptor
+slot and cell-return port that the finish phase uses. No case makes that drop meet a sweep
+descriptor or another chain return in the same cycle, so its wait for them is not exercised,
+and a mutant that removes the wait would probably survive. The model refuses as
+nondeterministic a case whose cells depend on a chain that the writer returns for an evicted,
+superseded or flushed SDU, and a decoder reset that cuts a first segment whose whole length
+does not fit in the free cells, so no case covers those.
+
 Claims on unreachable states and surviving mutants
 --------------------------------------------------
 
