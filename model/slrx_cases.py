@@ -3,7 +3,7 @@ ingress beats, register steps and the expected descriptors and data."""
 
 import collections
 
-from slrx_model import (Run, Output, STATUS, REG, FIGURE, config_word, key_of,
+from slrx_model import (Run, Output, STATUS, REG, REG_RESET, FIGURE, config_word, key_of,
                         keys_in_set, keys_spread, nea2, pdcp_data, rlc_complete, rlc_segment,
                         segments, set_of, NEA2_KNOWN, count_rule)
 
@@ -951,6 +951,74 @@ def reset_dec():
     return run
 
 
+# The access goes out at the falling clk_reg edge after the aligning read, 10 ns after the
+# step that forks it, and the reset is asserted 0.3 core periods after the (offset + 1)th
+# clk_core edge from that step. reg_ack rises at the fourth clk_reg edge after the request.
+# The core acknowledges an install 15 to 19 core cycles after access_req rises, so its
+# reg_ack rises at the sixth or the seventh. Offsets within a nanosecond of those edges are
+# left out, because there the outcome depends on the phase of the two clocks.
+ACCESS_ACK_NS = {"write": (35.0, 35.0), "read": (35.0, 35.0), "command": (45.0, 55.0)}
+ACCESS_REQUEST_NS = 10.0
+CORE_PERIOD_NS = 1.162574
+
+# kind of access, last offset in core cycles, core cycles between assertion and release
+ACCESS_SWEEPS = (("write", 70, 2), ("read", 70, 2), ("command", 80, 2),
+                 ("write", 70, 40), ("read", 70, 40), ("command", 80, 40),
+                 ("write", 70, 0), ("read", 70, 0))
+
+
+def reset_before_ack(kind, offset):
+    earliest = (offset + 0.3) * CORE_PERIOD_NS - ACCESS_REQUEST_NS
+    latest = earliest + CORE_PERIOD_NS
+    first_ack, last_ack = ACCESS_ACK_NS[kind]
+    if latest < first_ack - 1.0:
+        return True
+    if earliest > last_ack + 1.0:
+        return False
+    return None
+
+
+def access_resets(run):
+    rng = run.rng
+    written_key = 0x5A00000F
+    written_config = 0x000FA08D
+
+    # a core reset at every point of a KEY3 write, a DEFAULT_CONFIG read and an install; an
+    # access whose reg_ack had not risen is served again after the release
+    for kind, last, hold in ACCESS_SWEEPS:
+        for offset in range(last + 1):
+            before = reset_before_ack(kind, offset)
+            if before is None:
+                continue
+            if kind == "read":
+                run.write("DEFAULT_CONFIG", written_config)
+            run.read("ID")
+            if kind == "write":
+                run.op("write_background", REG["KEY3"], written_key)
+            elif kind == "read":
+                expect = REG_RESET[REG["DEFAULT_CONFIG"]] if before else written_config
+                run.op("read_background", REG["DEFAULT_CONFIG"], expect)
+            else:
+                run.op("write_background", REG["COMMAND"], 1)
+            run.wait_core(offset)
+            run.core_reset(hold=hold)
+            if before and kind == "write":
+                run.engine.reg_write(REG["KEY3"], written_key)
+            if before and kind == "command":
+                run.add_outputs(run.engine.install())
+            run.op("join", 20000)
+            run.poll("STATUS", 1, 1)
+            if kind == "write":
+                run.read("KEY3")
+            elif kind == "read":
+                run.read("DEFAULT_CONFIG")
+            else:
+                # an install after the reset takes the cleared link registers, key 0
+                run.block(0, 0, [(0, rlc_complete(pdcp_data(rng, 12, offset, 30)))])
+                run.drain()
+                run.read("LOOKUP_HITS")
+
+
 def reset_core():
     run = Run("reset_core", 1111)
     rng = run.rng
@@ -1004,6 +1072,8 @@ def reset_core():
         run.block(source, destination, [(lcid, part)])
     run.drain()
     run.cell_audit()
+
+    access_resets(run)
     run.finish()
     return run
 
