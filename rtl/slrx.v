@@ -72,6 +72,14 @@ module slrx (
     .rst_out_n (reg_rst_n)
   );
 
+  wire core_rst_reg_n;
+
+  slrx_reset_sync u_rst_core_reg (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (core_rst_reg_n)
+  );
+
   // ingress crossing
   wire         pool_ready;
   wire         fifo_valid;
@@ -159,6 +167,7 @@ module slrx (
   slrx_register_port u_register_port (
     .clk          (clk_reg),
     .rst_n        (reg_rst_n),
+    .core_rst_n   (core_rst_reg_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),

@@ -1,6 +1,7 @@
 module slrx_register_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        core_rst_n,
 
   input  wire        reg_req,
   input  wire        reg_we,
@@ -39,6 +40,11 @@ module slrx_register_port (
   // which after a register-side reset may still be on its way
   wire start = (port_state == PORT_IDLE) && reg_req && !ack_seen;
 
+  // The core clears its acknowledge in reset, but one raised just before may still be in the
+  // synchronizer. It is ignored until the core reset has been released here, so the request
+  // stays up and the core serves the access again.
+  wire acknowledged = (port_state == PORT_WAIT) && ack_seen && core_rst_n;
+
   // the request fields stay in flops while access_req is high, so the core samples them settled
   always @(posedge clk) begin
     if (start) begin
@@ -46,7 +52,7 @@ module slrx_register_port (
       access_addr <= reg_addr[11:2];
       access_wdata <= reg_wdata;
     end
-    if ((port_state == PORT_WAIT) && ack_seen) begin
+    if (acknowledged) begin
       reg_rdata <= access_rdata;
     end
   end
@@ -65,7 +71,7 @@ module slrx_register_port (
           end
         end
         PORT_WAIT: begin
-          if (ack_seen) begin
+          if (acknowledged) begin
             access_req <= 1'b0;
             ack <= 1'b1;
             port_state <= PORT_DONE;
