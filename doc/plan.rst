@@ -418,13 +418,15 @@ pointers and the reset-state signals beside them, the register request and ackno
 and the reset synchronizers. Hold uncertainty is 8 ps on every clock.
 
 Each reset is asserted asynchronously and released by the domain's reset synchronizer.
+The core reset also has a synchronizer on ``clk_reg``, and the register port takes no
+acknowledge while it is asserted, so an access cut by a core reset is served again.
 Datapath registers have no reset; control registers reset synchronously from the
 synchronized reset, so every flop but those of the reset synchronizers has a scan twin.
 
 Test
 ====
 
-Scan is inserted after synthesis: every flop but the eight of the reset synchronizers is
+Scan is inserted after synthesis: every flop but the ten of the reset synchronizers is
 swapped for its scan twin and the flops are stitched into 16 chains within one flop of
 equal length, ordered by domain (decoder, core, register port) and by location. A chain
 that crosses from one domain to the next does so through a lockup latch; with the core

@@ -135,9 +135,13 @@ Test plan
      - 6- and 12-bit RLC SN, SO across cells and beats, 16-bit SO, interleaved contexts,
        out of order, SN change, superseded first, complete SDU during an open one, middle
        and last with no SDU, duplicate middle, 18-bit PDCP SN, keyed and control SDUs in
-       segments; a bypassed segment whose predecessor is dropped for no buffer
+       segments; a bypassed segment whose predecessor is dropped for no buffer; with every
+       cell held by open SDUs, first segments of 2 to 1,024 bytes that supersede an SDU
+       holding the cells they need, one that needs more, and ones cut after 32, 33 and 300
+       bytes
      - case 4
-     - statuses and lengths of every drop, reassembled bytes, cell audit
+     - statuses and lengths of every drop, reassembled bytes, cell audit; the superseded
+       descriptor alone and the new SDU delivered where its own SDU's cells cover it
    * - ``evict``
      - pseudo-LRU order in one set, hits that move it, eviction with an open SDU, eviction
        of a keyed link by four broadcast sources and its later PDUs, install that evicts,
@@ -199,10 +203,14 @@ Test plan
    * - ``reset_core``
      - a core reset ten beats into a forty-beat block; a read in the first ``clk_reg``
        cycle after the release; a core reset with a PDU held on both egress channels and a
-       register write issued during the reset
+       register write issued during the reset; a core reset of 0.2, 2.2 and 40.2 core
+       periods swept one core cycle at a time across a ``KEY3`` write, a ``DEFAULT_CONFIG``
+       read and an install
      - case 2
      - the rest of the block discarded, registers back to reset values, the next blocks
-       clean, valids low in reset, the write applied after the reset
+       clean, valids low in reset, the write applied after the reset; an access whose
+       ``reg_ack`` had not risen served again after the release, one whose ``reg_ack`` had
+       risen not repeated
    * - ``reset_reg``
      - a register reset while a flush waits on a held ``eg_desc_tready``, a read in the
        first ``clk_reg`` cycle after the release; register resets while idle
