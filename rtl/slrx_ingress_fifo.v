@@ -37,10 +37,13 @@ module slrx_ingress_fifo (
     end
   endfunction
 
-  // a side leaving reset keeps its down flag up and its pointer at 0 until the other side
-  // echoes the flag with its own pointer at 0, so that a reset shorter than a period of
-  // the other clock still empties the pair
+  // Each reset empties the FIFO in a round: the side raises its down flag, the other side
+  // stops using the pair and echoes it, and only then is the side's own pointer cleared, so
+  // that a Gray pointer never jumps while the other side reads it. A side reads the other's
+  // pointer again only once the synchronized copy is 0 in every bit.
   reg        dec_down;
+  reg        dec_wait;
+  reg        dec_used;
   reg        dec_echo;
   reg [3:0]  write_binary;
   reg [3:0]  write_gray;
@@ -103,11 +106,15 @@ module slrx_ingress_fifo (
   );
 
   // write side
-  reg ready;
-  reg block_open;
-  reg discard;
+  reg       ready;
+  reg       block_open;
+  reg       discard;
+  reg [1:0] core_reset_hold;
 
-  wire       dec_live = !dec_down && !core_down_dec;
+  wire       both_in_reset = !dec_rst_n && !core_rst_dec_n;
+  wire       dec_live = dec_rst_n && !dec_down && !dec_wait && !dec_echo && !core_down_dec;
+  wire       dec_round_done = dec_down && core_echo_dec && write_gray == 4'd0 && read_gray_dec == 4'd0;
+  wire       write_clear = core_down_dec || (dec_down && core_echo_dec) || both_in_reset;
   wire       accept = in_tvalid && in_tready;
   wire       write = accept && dec_live && !discard;
   wire [3:0] write_binary_next = write_binary + {3'd0, write};
@@ -121,30 +128,68 @@ module slrx_ingress_fifo (
   // synchronizer in clk_dec, which asserts asynchronously
   assign in_tready = ready && dec_rst_n && core_rst_dec_n;
 
+  // decoder round
+  // A reset starts a round only if the FIFO was written since the last one, and a round starts
+  // only once the core's echo of the last one has fallen, so that an old echo is never taken
+  // for a new one. A long reset completes its round before the release.
+  always @(posedge clk_dec) begin
+    if (both_in_reset) begin
+      dec_down <= 1'b1;
+      dec_wait <= 1'b0;
+      dec_used <= 1'b0;
+    end else begin
+      if (!dec_rst_n && dec_used) begin
+        dec_down <= 1'b1;
+        dec_used <= 1'b0;
+      end else begin
+        if (dec_round_done) begin
+          dec_down <= 1'b0;
+        end
+        if (dec_rst_n && !dec_down && !dec_wait) begin
+          dec_used <= 1'b1;
+        end
+      end
+      dec_wait <= (dec_down || dec_wait) && core_echo_dec;
+    end
+  end
+
+  // echo of a core round
+  always @(posedge clk_dec) begin
+    if (core_down_dec && write_gray == 4'd0) begin
+      dec_echo <= 1'b1;
+    end else if (!core_down_dec && read_gray_dec == 4'd0) begin
+      dec_echo <= 1'b0;
+    end
+  end
+
+  // Hold ready low for three cycles after the core reset is released in clk_dec. core_down may
+  // reach clk_dec after that release, and by then pool_ready_dec shows the pool as it was after
+  // the reset, because a clk_core edge falls within each clk_dec period.
+  always @(posedge clk_dec) begin
+    if (!core_rst_dec_n) begin
+      core_reset_hold <= 2'd3;
+    end else if (core_reset_hold != 2'd0) begin
+      core_reset_hold <= core_reset_hold - 2'd1;
+    end
+  end
+
   always @(posedge clk_dec) begin
     if (!dec_rst_n) begin
-      dec_down <= 1'b1;
-      dec_echo <= 1'b0;
       ready <= 1'b0;
       block_open <= 1'b0;
       discard <= 1'b0;
-      write_binary <= 4'd0;
-      write_gray <= 4'd0;
     end else begin
-      if (core_echo_dec && read_gray_dec == 4'd0) begin
-        dec_down <= 1'b0;
-      end
-      dec_echo <= core_down_dec && write_gray == 4'd0;
-      ready <= dec_live && pool_ready_dec && (discard_next || used_next < 4'd8);
+      ready <= dec_live && core_rst_dec_n && core_reset_hold == 2'd0 && pool_ready_dec
+               && (discard_next || used_next < 4'd8);
       block_open <= block_open_next;
       discard <= discard_next;
-      if (dec_live) begin
-        write_binary <= write_binary_next;
-        write_gray <= write_binary_next ^ {1'b0, write_binary_next[3:1]};
-      end else begin
-        write_binary <= 4'd0;
-        write_gray <= 4'd0;
-      end
+    end
+    if (dec_live) begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ {1'b0, write_binary_next[3:1]};
+    end else if (write_clear) begin
+      write_binary <= 4'd0;
+      write_gray <= 4'd0;
     end
   end
 
@@ -179,7 +224,9 @@ module slrx_ingress_fifo (
   reg block_started;
   reg abort_pending;
 
-  wire            core_live = !core_down && !dec_down_core;
+  wire            core_live = core_rst_n && !core_down && !core_echo && !dec_down_core;
+  wire            core_round_done = dec_echo_core && write_gray_core == 4'd0 && read_gray == 4'd0;
+  wire            read_clear = dec_down_core || (core_down && dec_echo_core);
   wire            empty = write_gray_core == read_gray;
   wire            output_free = !fifo_valid || fifo_ready;
   wire            pop = core_live && !empty && output_free && !abort_pending;
@@ -187,21 +234,28 @@ module slrx_ingress_fifo (
   wire [WORD-1:0] read_word = storage[read_binary[2:0]*WORD +: WORD];
   wire [3:0]      read_binary_next = read_binary + {3'd0, pop};
 
+  // echo of a decoder round, kept through a core reset
+  always @(posedge clk_core) begin
+    if (dec_down_core && read_gray == 4'd0) begin
+      core_echo <= 1'b1;
+    end else if (!dec_down_core && write_gray_core == 4'd0) begin
+      core_echo <= 1'b0;
+    end
+  end
+
+  // The core round ends on any echo, even one left from the last round. Such an echo only
+  // comes while the decoder is still stopped with its pointer at 0 and the pool is rebuilding.
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
       core_down <= 1'b1;
-      core_echo <= 1'b0;
       pool_ready_core <= 1'b0;
       fifo_valid <= 1'b0;
       block_started <= 1'b0;
       abort_pending <= 1'b0;
-      read_binary <= 4'd0;
-      read_gray <= 4'd0;
     end else begin
-      if (dec_echo_core && write_gray_core == 4'd0) begin
+      if (core_round_done) begin
         core_down <= 1'b0;
       end
-      core_echo <= dec_down_core && read_gray == 4'd0;
       pool_ready_core <= pool_ready;
       if (pop || load_abort) begin
         fifo_valid <= 1'b1;
@@ -218,13 +272,13 @@ module slrx_ingress_fifo (
       end else if (dec_down_core && block_started) begin
         abort_pending <= 1'b1;
       end
-      if (core_live) begin
-        read_binary <= read_binary_next;
-        read_gray <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
-      end else begin
-        read_binary <= 4'd0;
-        read_gray <= 4'd0;
-      end
+    end
+    if (core_live) begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
+    end else if (read_clear) begin
+      read_binary <= 4'd0;
+      read_gray <= 4'd0;
     end
   end
 

@@ -40,17 +40,17 @@ model = ["macros/fakeram7_256x32.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*"]
-reason = "ingress FIFO Gray pointers"
+reason = "ingress FIFO Gray pointers, cleared by a reset only while the far side is stopped, which reads its copy again only when every bit is 0"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_fifo.dec_down*", "u_ingress_fifo.dec_echo*", "u_ingress_fifo.core_down*", "u_ingress_fifo.core_echo*", "u_ingress_fifo.pool_ready_core*"]
-reason = "ingress FIFO reset handshake and cell pool readiness, single levels"
+reason = "ingress FIFO reset handshake and cell pool readiness, single levels; a pointer is cleared only after the far side has echoed the down flag, and ready waits three clk_dec cycles after a core reset so that pool_ready is never read ahead of core_down"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress_fifo.entry*.word*"]
-reason = "FIFO words, read only behind the synchronized write pointer"
+reason = "FIFO words, read only behind the synchronized write pointer, which moves by one Gray step while the core reads it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -43,6 +43,33 @@ check-reset-x-bad:
 	! scripts/reset_x.sh $(RESETX_BUILD)/bad tests/cases/reset_x_unreset_ack.v > $(RESETX_BUILD)/check_reset_x_bad.log 2>&1
 	grep "FAIL after all: reg_ack is unknown" $(RESETX_BUILD)/check_reset_x_bad.log
 
+# the ingress FIFO alone through resets of either side at random widths and phases, with every
+# synchronizer bit taking one or two cycles, for FIFO_RESET_SEEDS seeds
+FIFO_RESET_BUILD = build/fifo_reset
+
+.PHONY: check-fifo-reset check-fifo-reset-bad
+
+check-fifo-reset:
+	mkdir -p $(FIFO_RESET_BUILD)
+	scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/rtl 2>&1 | tee $(FIFO_RESET_BUILD)/check_fifo_reset.log; test $${PIPESTATUS[0]} -eq 0
+
+# ready without its hold after a core reset, a write pointer cleared as the decoder reset comes,
+# and a read pointer cleared as the core reset comes: each must fail
+check-fifo-reset-bad:
+	mkdir -p $(FIFO_RESET_BUILD)
+	! FIFO_RESET_SEEDS=4 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_hold \
+		's/ready <= dec_live && core_rst_dec_n && core_reset_hold == 2.d0 && /ready <= dec_live \&\& /' \
+		> $(FIFO_RESET_BUILD)/bad_hold.log 2>&1
+	grep -m 1 -E "in_tready high [0-9.]+ ns after a core reset, before the pool is ready" $(FIFO_RESET_BUILD)/bad_hold.log
+	! FIFO_RESET_SEEDS=4 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_write \
+		's/ || both_in_reset;/ || !dec_rst_n;/' > $(FIFO_RESET_BUILD)/bad_write.log 2>&1
+	grep -m 1 "the core side uses a copy of the write pointer" $(FIFO_RESET_BUILD)/bad_write.log
+	grep -m 1 -E "beat [0-9]+ \(block [0-9]+, beat [0-9]+\) delivered again or out of order" $(FIFO_RESET_BUILD)/bad_write.log
+	! FIFO_RESET_SEEDS=4 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_read \
+		's/read_clear = dec_down_core || (core_down && dec_echo_core);/read_clear = dec_down_core || !core_rst_n;/' \
+		> $(FIFO_RESET_BUILD)/bad_read.log 2>&1
+	grep -m 1 "the decoder side uses a copy of the read pointer" $(FIFO_RESET_BUILD)/bad_read.log
+
 # skew and insertion delay of each clock over all of its register and SRAM clock pins, at SS, TT and FF,
 # with propagated clocks; the final database is timed on the SPEF of make report, earlier ones on the
 # placement estimate
