@@ -1008,6 +1008,30 @@ def reset_core():
     return run
 
 
+def reset_short():
+    run = Run("reset_short", 1313)
+    rng = run.rng
+    run.start()
+    keys = keys_spread(rng, 4, per_set=1)
+    source, destination, lcid = keys[0]
+
+    # core resets of 1.2 and 2.2 clk_core periods, each met by a block of twenty PDUs offered
+    # at the release; the phase against clk_dec drifts from one pulse to the next
+    for pulse in range(24):
+        run.wait_core(rng.randrange(8))
+        run.op("reset", 0, 1)
+        run.wait_core(1 + pulse % 2)
+        run.op("reset", 0, 0)
+        run.engine.reset()
+        run.engine.set_egress_hold(run.mode[0] == 0)
+        run.counter_base = len(run.outputs)
+        pdus = [rlc_complete(pdcp_data(rng, 12, number, rng.randrange(8, 40))) for number in range(20)]
+        run.block(source, destination, [(lcid, pdu) for pdu in pdus])
+        run.drain()
+    run.finish()
+    return run
+
+
 def reset_reg():
     run = Run("reset_reg", 1212)
     rng = run.rng
@@ -1066,5 +1090,6 @@ RUNS = collections.OrderedDict([
     ("malformed", malformed),
     ("reset_dec", reset_dec),
     ("reset_core", reset_core),
+    ("reset_short", reset_short),
     ("reset_reg", reset_reg),
 ])
