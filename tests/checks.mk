@@ -54,7 +54,8 @@ check-fifo-reset:
 	scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/rtl 2>&1 | tee $(FIFO_RESET_BUILD)/check_fifo_reset.log; test $${PIPESTATUS[0]} -eq 0
 
 # ready without its hold after a core reset, a write pointer cleared as the decoder reset comes,
-# and a read pointer cleared as the core reset comes: each must fail
+# a read pointer cleared as the core reset comes, and a core round that ends without the
+# decoder's echo: each must fail
 check-fifo-reset-bad:
 	mkdir -p $(FIFO_RESET_BUILD)
 	! FIFO_RESET_SEEDS=4 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_hold \
@@ -69,6 +70,9 @@ check-fifo-reset-bad:
 		's/read_clear = dec_down_core || (core_down && dec_echo_core);/read_clear = dec_down_core || !core_rst_n;/' \
 		> $(FIFO_RESET_BUILD)/bad_read.log 2>&1
 	grep -m 1 "the decoder side uses a copy of the read pointer" $(FIFO_RESET_BUILD)/bad_read.log
+	! FIFO_RESET_SEEDS=4 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_echo \
+		's/core_round_done = dec_echo_core && /core_round_done = /' > $(FIFO_RESET_BUILD)/bad_echo.log 2>&1
+	grep -m 1 "the core side is live after a core reset that the decoder side has not echoed" $(FIFO_RESET_BUILD)/bad_echo.log
 
 # skew and insertion delay of each clock over all of its register and SRAM clock pins, at SS, TT and FF,
 # with propagated clocks; the final database is timed on the SPEF of make report, earlier ones on the

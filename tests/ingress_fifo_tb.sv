@@ -310,6 +310,23 @@ module ingress_fifo_tb;
                      dut.write_gray_core, dut.write_gray));
   end
 
+  // the core side goes live after its reset only once the decoder side has echoed core_down,
+  // so that the decoder drops the rest of an open block even if a short core_down escapes it
+  bit core_echoed = 0;
+
+  always @(negedge rst_core_n)
+    core_echoed = dut.dec_echo;
+
+  always @(posedge clk_dec)
+    if (dut.dec_echo)
+      core_echoed = 1'b1;
+
+  always @(posedge clk_core) begin
+    #0;
+    if (dut.core_live && !core_echoed)
+      fail("the core side is live after a core reset that the decoder side has not echoed");
+  end
+
   // in_tready: low in either reset, and from a core reset until the pool is ready again
   bit pool_wait = 1;
   realtime pool_wait_since = 0;
