@@ -43,7 +43,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=segments", "+test=evict", "+test=expiry", "+test=install", "+test=count",
-                 "+test=nea2", "+test=backpressure", "+test=malformed", "+test=reset_dec", "+test=reset_core", "+test=reset_short", "+test=reset_reg"]
+                 "+test=nea2", "+test=backpressure", "+test=malformed", "+test=reset_dec", "+test=reset_core", "+test=reset_reg"]
   },
   "spec": "doc/interface.rst",
   "model": "model/slrx_model.py",

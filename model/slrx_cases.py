@@ -1003,20 +1003,10 @@ def reset_core():
     for part in segments(sdu, 33, [50, 150], sn_bits=6):
         run.block(source, destination, [(lcid, part)])
     run.drain()
-    run.cell_audit()
-    run.finish()
-    return run
-
-
-def reset_short():
-    run = Run("reset_short", 1313)
-    rng = run.rng
-    run.start()
-    keys = keys_spread(rng, 4, per_set=1)
-    source, destination, lcid = keys[0]
 
     # core resets of 1.2 and 2.2 clk_core periods, each met by a block of twenty PDUs offered
     # at the release; the phase against clk_dec drifts from one pulse to the next
+    source, destination, lcid = keys[3]
     for pulse in range(24):
         run.wait_core(rng.randrange(8))
         run.op("reset", 0, 1)
@@ -1028,6 +1018,7 @@ def reset_short():
         pdus = [rlc_complete(pdcp_data(rng, 12, number, rng.randrange(8, 40))) for number in range(20)]
         run.block(source, destination, [(lcid, pdu) for pdu in pdus])
         run.drain()
+    run.cell_audit()
     run.finish()
     return run
 
@@ -1090,6 +1081,5 @@ RUNS = collections.OrderedDict([
     ("malformed", malformed),
     ("reset_dec", reset_dec),
     ("reset_core", reset_core),
-    ("reset_short", reset_short),
     ("reset_reg", reset_reg),
 ])

@@ -1,6 +1,6 @@
 # testbench: cases from the reference model, and the bench runs on the RTL of design.json
 
-TB_RUNS = workload segments evict expiry install count nea2 backpressure malformed reset_dec reset_core reset_short reset_reg
+TB_RUNS = workload segments evict expiry install count nea2 backpressure malformed reset_dec reset_core reset_reg
 TB_BUILD = build/tb
 TB_DESIGN_JSON ?= $(or $(DESIGN_JSON),design.json)
 TB_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TB_DESIGN_JSON))
