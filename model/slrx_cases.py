@@ -1146,6 +1146,21 @@ def reset_core():
     for part in segments(sdu, 33, [50, 150], sn_bits=6):
         run.block(source, destination, [(lcid, part)])
     run.drain()
+
+    # core resets of 1.2 and 2.2 clk_core periods, each met by a block of twenty PDUs offered
+    # at the release; the phase against clk_dec drifts from one pulse to the next
+    source, destination, lcid = keys[3]
+    for pulse in range(24):
+        run.wait_core(rng.randrange(8))
+        run.op("reset", 0, 1)
+        run.wait_core(1 + pulse % 2)
+        run.op("reset", 0, 0)
+        run.engine.reset()
+        run.engine.set_egress_hold(run.mode[0] == 0)
+        run.counter_base = len(run.outputs)
+        pdus = [rlc_complete(pdcp_data(rng, 12, number, rng.randrange(8, 40))) for number in range(20)]
+        run.block(source, destination, [(lcid, pdu) for pdu in pdus])
+        run.drain()
     run.cell_audit()
 
     access_resets(run)
