@@ -664,7 +664,7 @@ stays 0 while ``rst_reg_n`` is asserted.
      - The ingress FIFO empties, and beats still in it are lost. A block of which the core
        has taken a beat, but not its last, ends as cut short: the subPDU in progress is
        dropped with status truncated and its cells are freed. While the core side is ready,
-       ``in_tready`` rises within 8 ``clk_dec`` cycles of the release.
+       ``in_tready`` rises within 32 ``clk_dec`` cycles of the release.
    * - ``rst_core_n``
      - Every context, counter, queue and register of the core domain is cleared, the
        ingress FIFO empties, and the cell pool is rebuilt (256 cycles). ``in_tready`` is 0

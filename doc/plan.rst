@@ -417,6 +417,17 @@ The three clocks are asynchronous to each other. The only crossings are the ingr
 pointers and the reset-state signals beside them, the register request and acknowledge,
 and the reset synchronizers. Hold uncertainty is 8 ps on every clock.
 
+A reset of either side empties the ingress FIFO in a round. The side raises its down flag
+and holds its Gray pointer, the other side stops reading the pair and echoes the flag, and
+only then is the pointer cleared. A side uses the other's pointer again only once its
+synchronized copy reads 0 in every bit, so a pointer never jumps while the other side reads
+it, and the down flag and the pointer may cross with any difference in latency. A decoder
+reset starts a round only once the echo of the last round has fallen, so an old echo is
+never taken for a new one. After a core reset, ``in_tready`` is held low for three
+``clk_dec`` cycles past the release of the core reset in ``clk_dec``, by which time the
+synchronized pool status shows the rebuilt pool. That holds because ``clk_core`` is faster
+than ``clk_dec``.
+
 Each reset is asserted asynchronously and released by the domain's reset synchronizer.
 The core reset also has a synchronizer on ``clk_reg``, and the register port takes no
 acknowledge while it is asserted, so an access cut by a core reset is served again.

@@ -29,6 +29,15 @@ at 0.
    * - ``make formal``, ``make formal-bad``
      - the proofs under ``formal/`` with SymbiYosys; then each property with the state it
        rests on cut loose, where it must fail
+   * - ``make check-fifo-reset``, ``make check-fifo-reset-bad``
+     - the ingress FIFO alone (``tests/ingress_fifo_tb.sv``) through about 1,700 decoder and
+       core resets of random width and phase for each of 16 seeds, with every synchronizer
+       bit taking one or two cycles of its own (``tests/slrx_sync_free.v``). It checks that
+       no beat written before a decoder reset reaches the core, that beats reach it in order
+       and once, that a cut-short block ends with its abort, that ``in_tready`` is 0 from a
+       core reset until the pool is ready, and that ``in_tready`` rises within 32 ``clk_dec``
+       cycles of a decoder reset's release. The bad target puts back each fault of the reset
+       rounds, and a bound of 3 cycles, where it must fail
 
 Reference model
 ===============
@@ -205,7 +214,9 @@ Test plan
        cycle after the release; a core reset with a PDU held on both egress channels and a
        register write issued during the reset; a core reset of 0.2, 2.2 and 40.2 core
        periods swept one core cycle at a time across a ``KEY3`` write, a ``DEFAULT_CONFIG``
-       read and an install
+       read and an install; 24 core resets of 1.2 and 2.2 core periods, each met by a block
+       of twenty PDUs offered at the release; ``TICK_DIVIDER`` written with bit 15 set and
+       read back
      - case 2
      - the rest of the block discarded, registers back to reset values, the next blocks
        clean, valids low in reset, the write applied after the reset; an access whose
@@ -281,8 +292,9 @@ does not fit in the free cells, so no case covers those.
 Claims on unreachable states and surviving mutants
 --------------------------------------------------
 
-Four mutants of the sign-off's draw survive every run (numbers as drawn on the RTL of
-release 1.1, commit 75103b9, whose clock gates moved the draw), and one wait of the lookup round is never taken. Each claim below rests on a state
+Four mutants of the sign-off's draw survive every run (numbers as drawn on the RTL whose
+ingress FIFO empties in reset rounds, which moved the draw), and one wait of the lookup
+round is never taken. Each claim below rests on a state
 inside the design, and a proof or a check in the claims bench stands behind it. The claims bench (``tb/slrx_claims.sv``) runs the
 twelve runs with the sign-off bench as an instance and looks inside the design, so it is
 not part of the sign-off bench. It prints ``CLAIM FAIL`` and stops when a check fires.
@@ -304,15 +316,17 @@ not part of the sign-off bench. It prints ``CLAIM FAIL`` and stops when a check 
        victim's index
      - ``formal/lookup_wait.sby``: proved by k-induction on ``slrx_lookup`` with every
        input free, from reset; with the tree cut loose the assertion fails
-   * - mutant 1, ``slrx_control.v``, bit 15 of ``tick_divider`` stuck at 0
-     - The bench never writes the tick divider with bit 15 set, and its reset value has bit
-       15 clear, so no run can tell. The bench is locked, so a proof stands in for a run
-       that would.
-     - a tick divider that differs from the last word written to it
-     - ``formal/register_file.sby``: every field of the control register file equals the
-       last word written to its address since reset, proved by k-induction on
-       ``slrx_control`` with every input free; with bit 15 of the tick divider's load
-       cleared the proof fails (``make formal-bad``)
+   * - mutant 6, ``slrx_ingress_fifo.v``, ``dec_echo_core`` stuck at 1 in
+       ``core_round_done``
+     - The core's round then ends without the decoder's echo whenever both pointers are
+       already 0. The decoder side still sees every ``core_down`` in the bench, because
+       the bench's synchronizers always take two cycles and a core reset holds
+       ``core_down`` for longer than a ``clk_dec`` period, so no run can tell. The echo
+       matters only where a synchronizer resolves late.
+     - ``core_down`` falling after a core reset before the decoder side has echoed it
+     - ``make check-fifo-reset``: the FIFO alone with every synchronizer bit taking one or
+       two cycles, 16 seeds, none seen; ``make check-fifo-reset-bad`` applies this mutant
+       and the check fires
    * - mutant 8, ``slrx_sweep.v``, ``decide_slot`` stuck at 1 (mutant 7 in 1.0's draw)
      - ``reading`` is set only by a read in phase 3 and the lookup's phase counter leaves
        reset with the sweep, so ``reading`` is 1 only in phase 0, where ``decide_slot``

@@ -1099,7 +1099,9 @@ def reset_core():
     rng = run.rng
     run.start()
     keys = keys_spread(rng, 10, per_set=1)
-    run.write("TICK_DIVIDER", 0x333)
+    # bit 15 set: no other run writes it, and the reset below must clear it
+    run.write("TICK_DIVIDER", 0x8333)
+    run.read("TICK_DIVIDER")
     link = Link(run, *keys[0], config_word(bearer=6), 0x40000, new_key(run))
     sent, plain = link.pdu(200)
     link.send([sent])

@@ -30,7 +30,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module in
 failed=0
 for seed in $(seq 1 "$seeds"); do
     log=$out/seed$seed.log
-    timeout 300 "$out/obj/Vingress_fifo_tb" +verilator+seed+$seed +seed=$seed +episodes=$episodes > "$log" 2>&1
+    timeout 300 "$out/obj/Vingress_fifo_tb" +verilator+seed+$seed +seed=$seed +episodes=$episodes ${FIFO_RESET_ARGS:-} > "$log" 2>&1
     status=$?
     [ $status -eq 124 ] && echo "FAIL seed $seed: ran over 300 s" && failed=1 && continue
     grep -E "^FIFO_RESET (PASS|FAIL) seed" "$log" || { echo "FAIL seed $seed: no verdict, see $log"; failed=1; continue; }

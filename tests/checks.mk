@@ -58,8 +58,8 @@ check-fifo-reset:
 	scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/rtl 2>&1 | tee $(FIFO_RESET_BUILD)/check_fifo_reset.log; test $${PIPESTATUS[0]} -eq 0
 
 # ready without its hold after a core reset, a write pointer cleared as the decoder reset comes,
-# a read pointer cleared as the core reset comes, and a core round that ends without the
-# decoder's echo: each must fail
+# a read pointer cleared as the core reset comes, a core round that ends without the decoder's
+# echo, and a bound of 3 clk_dec cycles on in_tready's rise after a decoder reset: each must fail
 check-fifo-reset-bad:
 	mkdir -p $(FIFO_RESET_BUILD)
 	! FIFO_RESET_SEEDS=4 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_hold \
@@ -77,6 +77,9 @@ check-fifo-reset-bad:
 	! FIFO_RESET_SEEDS=4 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_echo \
 		's/core_round_done = dec_echo_core && /core_round_done = /' > $(FIFO_RESET_BUILD)/bad_echo.log 2>&1
 	grep -m 1 "the core side is live after a core reset that the decoder side has not echoed" $(FIFO_RESET_BUILD)/bad_echo.log
+	! FIFO_RESET_SEEDS=1 FIFO_RESET_ARGS=+rise_bound=3 scripts/fifo_reset.sh $(FIFO_RESET_BUILD)/bad_rise \
+		> $(FIFO_RESET_BUILD)/bad_rise.log 2>&1
+	grep -m 1 -E "in_tready up [0-9]+ clk_dec cycles after a decoder reset of [0-9.]+ ns, bound 3" $(FIFO_RESET_BUILD)/bad_rise.log
 
 # skew and insertion delay of each clock over all of its register and SRAM clock pins, at SS, TT and FF,
 # with propagated clocks; the final database is timed on the SPEF of make report, earlier ones on the

@@ -358,6 +358,7 @@ module ingress_fifo_tb;
 
   // in_tready after a decoder reset: the first clk_dec edge after the release at the pin that
   // can take a beat
+  int rise_bound = 32;
   int rise_any = 0;
   int rise_long = 0;
   int rises = 0;
@@ -375,6 +376,8 @@ module ingress_fifo_tb;
       return;
     end
     rises++;
+    if (cycles > rise_bound)
+      fail($sformatf("in_tready up %0d clk_dec cycles after a decoder reset of %0.3f ns, bound %0d", cycles, width, rise_bound));
     if (cycles > rise_any)
       rise_any = cycles;
     if (width >= 60.0 && cycles > rise_long)
@@ -486,6 +489,7 @@ module ingress_fifo_tb;
     int seed = 0;
     void'($value$plusargs("episodes=%d", episodes));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rise_bound=%d", rise_bound));
     #40;
     rst_dec_n = 1'b1;
     #3;
