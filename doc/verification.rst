@@ -344,7 +344,7 @@ not part of the sign-off bench. It prints ``CLAIM FAIL`` and stops when a check 
        starts moves.
      - the step after such a record does not complete a beat or end, or carries another
        key, length or head
-     - claims bench, every run: 1,260 such records, none different;
+     - claims bench, every run: 1,800 such records, none different;
        ``+force=record`` changes the next step's length and the check fires
    * - mutant 25, ``slrx_parser.v``, head lanes at or above ``aligned_total`` set to 0x40
        instead of 0 (mutant 24 in 1.0's draw)
@@ -353,8 +353,8 @@ not part of the sign-off bench. It prints ``CLAIM FAIL`` and stops when a check 
        malformed for its length reads its RLC and PDCP header bytes below its length.
      - a record with fewer than five head bytes that is neither truncated nor malformed
        and reads a head byte past them
-     - claims bench, every run: 620 records with fewer than five head bytes at the
-       writer, 601 of them neither truncated nor malformed, none reading past its bytes; ``+force=head`` cuts a
+     - claims bench, every run: 621 records with fewer than five head bytes at the
+       writer, 602 of them neither truncated nor malformed, none reading past its bytes; ``+force=head`` cuts a
        short subPDU to one byte and the check fires
 
 Open weaknesses
