@@ -212,12 +212,13 @@ apt when it is missing.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command that CI calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan, scan, reset, clock-skew, formal and claims checks, each with its failing case, and the failing case of the ECO's changed-share check |
+| `bash .ci/run` | the test command that CI calls: sign-off of the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan, scan, reset, ingress FIFO reset, clock-skew, formal and claims checks, each with its failing case, and the failing case of the ECO's changed-share check |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/slrx/` |
 | `make ci-flow` | fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets, the scan outputs' clocks among them |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets, the clocks of the scan inputs and outputs among them |
 | `make check-targets` | SLVT share and utilization |
 | `make check-scan`, `make check-reset-x` | the scan shift simulation and the four-state reset simulation |
+| `make check-fifo-reset` | the ingress FIFO alone through random decoder and core resets with every synchronizer bit taking one or two cycles |
 | `make formal`, `make bench-claims` | the proofs and the in-design bench behind the surviving mutants |
 | `make cts route final gds` | clock tree, routing, final database and GDS from the placed database |
 | `make report`, `make clock-skew`, `make clock-branches` | OpenRCX extraction of the final database with slack, paths and limits; skew and insertion delay of each clock; a report of where a clock's early and late pins hang (arrivals by clock gate, the tree cells ahead of the latest pins, gate clock-pin slews at SS and TT) |
