@@ -129,7 +129,7 @@ module slrx_ingress_fifo (
   assign in_tready = ready && dec_rst_n && core_rst_dec_n;
 
   // decoder round
-  // A reset starts a round only if the FIFO was written since the last one, and a round starts
+  // A reset starts a round only if the decoder side was live since the last one, and a round starts
   // only once the core's echo of the last one has fallen, so that an old echo is never taken
   // for a new one. A long reset completes its round before the release.
   always @(posedge clk_dec) begin
@@ -243,8 +243,9 @@ module slrx_ingress_fifo (
     end
   end
 
-  // The core round ends on any echo, even one left from the last round. Such an echo only
-  // comes while the decoder is still stopped with its pointer at 0 and the pool is rebuilding.
+  // The core round ends on any echo, even one left from the last round. Such an echo only comes
+  // after a core reset shorter than a clk_core period, while in_tready is still held low for the
+  // pool rebuild of the reset before, so nothing can have been written.
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
       core_down <= 1'b1;

@@ -20,13 +20,8 @@ module slrx_register_port (
   input  wire [31:0] access_rdata
 );
 
-  localparam PORT_IDLE = 2'd0;
-  localparam PORT_WAIT = 2'd1;
-  localparam PORT_DONE = 2'd2;
-
-  reg  [1:0] port_state;
-  reg        ack;
-  wire       ack_seen;
+  reg  busy;
+  wire ack_seen;
 
   slrx_sync #(
     .WIDTH (1)
@@ -38,12 +33,7 @@ module slrx_register_port (
 
   // a new request waits for the core's acknowledge of the previous one to fall,
   // which after a register-side reset may still be on its way
-  wire start = (port_state == PORT_IDLE) && reg_req && !ack_seen;
-
-  // The core clears its acknowledge in reset, but one raised just before may still be in the
-  // synchronizer. It is ignored until the core reset has been released here, so the request
-  // stays up and the core serves the access again.
-  wire acknowledged = (port_state == PORT_WAIT) && ack_seen && core_rst_n;
+  wire start = !busy && !access_req && reg_req && !ack_seen;
 
   // the request fields stay in flops while access_req is high, so the core samples them settled
   always @(posedge clk) begin
@@ -52,41 +42,33 @@ module slrx_register_port (
       access_addr <= reg_addr[11:2];
       access_wdata <= reg_wdata;
     end
-    if (acknowledged) begin
+    if (access_req && ack_seen) begin
       reg_rdata <= access_rdata;
     end
   end
 
+  // The core clears its acknowledge in reset, but one raised just before may still be in the
+  // synchronizer. It is ignored until the core reset has been released here, so the request
+  // stays up and the core serves the access again. The core reset falls at any time in a cycle,
+  // so access_req alone takes that decision, and reg_ack follows it without a flop of its own.
   always @(posedge clk) begin
     if (!rst_n) begin
-      port_state <= PORT_IDLE;
+      busy <= 1'b0;
       access_req <= 1'b0;
-      ack <= 1'b0;
     end else begin
-      case (port_state)
-        PORT_IDLE: begin
-          if (start) begin
-            access_req <= 1'b1;
-            port_state <= PORT_WAIT;
-          end
-        end
-        PORT_WAIT: begin
-          if (acknowledged) begin
-            access_req <= 1'b0;
-            ack <= 1'b1;
-            port_state <= PORT_DONE;
-          end
-        end
-        default: begin
-          if (!reg_req) begin
-            ack <= 1'b0;
-            port_state <= PORT_IDLE;
-          end
-        end
-      endcase
+      if (start) begin
+        access_req <= 1'b1;
+      end else if (busy && ack_seen && core_rst_n) begin
+        access_req <= 1'b0;
+      end
+      if (access_req) begin
+        busy <= 1'b1;
+      end else if (!reg_req) begin
+        busy <= 1'b0;
+      end
     end
   end
 
-  assign reg_ack = ack && rst_n;
+  assign reg_ack = busy && !access_req && rst_n;
 
 endmodule

@@ -41,7 +41,7 @@ check-reset-x:
 	mkdir -p $(RESETX_BUILD)
 	scripts/reset_x.sh $(RESETX_BUILD)/rtl 2>&1 | tee $(RESETX_BUILD)/check_reset_x.log; test $${PIPESTATUS[0]} -eq 0
 
-# the register port's acknowledge flop without its reset
+# the register port's busy flop, which drives reg_ack, without its reset
 check-reset-x-bad:
 	mkdir -p $(RESETX_BUILD)
 	! scripts/reset_x.sh $(RESETX_BUILD)/bad tests/cases/reset_x_unreset_ack.v > $(RESETX_BUILD)/check_reset_x_bad.log 2>&1
