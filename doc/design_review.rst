@@ -490,3 +490,73 @@ change and the trial's logs and timed the trial's, rel11-d's frozen and rel11-d'
      - note
      - None needed.
      - the first trial's ``reports/5_eco_nets.txt`` and log
+
+Review of the reset and reassembly mends
+========================================
+
+The mends of the superseding first segment, the register access cut by a core reset and the
+ingress FIFO's reset rounds (commits cfe419d, 8c57f3b and 5f84ad2 with their merges) were given
+to one reviewer with no part in them. The reviewer read the RTL changes, ran the FIFO unit
+test, stress runs of it with bursts of core pulses from 0.2 to 4 ns, a four-state power-up of
+the FIFO with the real synchronizers, and a copy of the register port with a modelled path
+difference. No proof and no clock-domain-crossing tool was run, and the reassembly change was
+read but not simulated by the reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R46
+     - The core reset synchronized into ``clk_reg`` falls at any time in a cycle, and it fed
+       the decision to take the acknowledge in the port's state, request, acknowledge and
+       read-data flops. With 50 ps of path difference between them and the pin falling 30 ps
+       before the acknowledge edge, the request fell while the state stayed in wait, the core
+       never answered, and ``reg_ack`` never rose.
+     - serious
+     - ``access_req`` alone takes the decision and ``reg_ack`` is ``busy && !access_req``
+       (20a8894). A reset inside that one flop's aperture can still let the access count as
+       acknowledged before the reset.
+     - bench runs ``reset_core`` and ``reset_reg``, ``make check-reset-x`` and its bad case;
+       the modelled path difference was not run again, because one flop alone now reads the
+       reset
+   * - R47
+     - A core pulse shorter than a ``clk_core`` period can end the core's round on an echo left
+       from the round before. In stress runs 94 of 349 seeds tripped the unit test's internal
+       check, with no lost, repeated or early beat at the ports, because ``in_tready`` is still
+       held low for the earlier reset's pool rebuild. The comment claimed the decoder was still
+       stopped.
+     - minor
+     - The comment states the case (20a8894). The core does not wait for the echo to fall,
+       which would deadlock while the decoder keeps it up. Pulses of a ``clk_core`` period or
+       more, which the integration note gives full effect, did not trip the check (0 of 497
+       seeds).
+     - ``make check-fifo-reset`` with its own episodes passes; the stress form was the
+       reviewer's and is not in the tree; listed in ``verification.rst``
+   * - R48
+     - The FIFO comment said a reset starts a round only if the FIFO was written since the
+       last, where the flag is set on every live cycle. The integration note's least decoder
+       reset width of one ``clk_dec`` cycle is now more than the rounds need.
+     - note
+     - The comment is corrected (20a8894). The integration note keeps the width as a
+       sufficient condition.
+     - none
+   * - R49
+     - An acknowledge whose fall and the core reset's release land in the same ``clk_reg``
+       aperture could still be taken. This was argued, not run.
+     - note
+     - None. The request is still up when the core leaves reset, so the core serves the access
+       again before the data is sampled, and no second acknowledge reaches a new access.
+     - none
+   * - R50
+     - Margins measured by the reviewer: ``in_tready`` rose within 25 ``clk_dec`` cycles of a
+       decoder reset's release for pulses of 1.17 ns or more (bound 32), and within 311 ns of a
+       core reset's release (bound 450 ns). The three-cycle hold after a core reset has about
+       one ``clk_dec`` cycle of margin at the specified clocks, by hand count.
+     - note
+     - None.
+     - ``make check-fifo-reset``; bench runs ``reset_core`` and ``reset_dec``

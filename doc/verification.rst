@@ -360,6 +360,14 @@ not part of the sign-off bench. It prints ``CLAIM FAIL`` and stops when a check 
 Open weaknesses
 ---------------
 
+* A core reset shorter than a ``clk_core`` period can end the FIFO's core round on an echo
+  left from the round before (design review R47). Stress runs with bursts of such pulses trip
+  the FIFO test's internal check on that echo, with nothing wrong at the ports. The test's
+  own episodes do not trip it, and pulses of a ``clk_core`` period or more did not in the
+  stress runs.
+* A core reset that falls inside the aperture of the ``clk_reg`` edge at which
+  ``access_req`` takes an acknowledge can let the access count as acknowledged although the
+  reset came first (design review R46).
 * The checks for mutants 22 and 25 hold in the twelve runs. They are not proofs over every
   input sequence.
 * Mutant 22 is visible at the ports as timing alone. While the decoder holds back the rest
