@@ -327,7 +327,7 @@ not part of the sign-off bench. It prints ``CLAIM FAIL`` and stops when a check 
      - ``make check-fifo-reset``: the FIFO alone with every synchronizer bit taking one or
        two cycles, 16 seeds, none seen; ``make check-fifo-reset-bad`` applies this mutant
        and the check fires
-   * - mutant 8, ``slrx_sweep.v``, ``decide_slot`` stuck at 1 (mutant 7 in 1.0's draw)
+   * - mutant 9, ``slrx_sweep.v``, ``decide_slot`` stuck at 1 (mutant 8 in release 1.1's draw, 7 in 1.0's)
      - ``reading`` is set only by a read in phase 3 and the lookup's phase counter leaves
        reset with the sweep, so ``reading`` is 1 only in phase 0, where ``decide_slot``
        is 1 anyway. The sign-off's proof cuts the two instances apart and so sees a free
