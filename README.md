@@ -122,7 +122,14 @@ has been made since, at commit f82963f, with its reason from run route-3 (`doc/p
 "RTL freeze"): the parser stage FIFO keeps one read pointer per 16-bit slice of its read mux.
 Utilization at floorplan is now 56.24%. Release 1.1 changes the RTL again (commits 0a6a084 and
 75103b9) with run base-1's power table as its reason (`runs/power.rst`): the SRAM and register
-clock gates above, reviewed as R20 to R31 in `doc/design_review.rst`.
+clock gates above, reviewed as R20 to R31 in `doc/design_review.rst`. After release 1.1 the RTL
+changes once more (commits cfe419d, 8c57f3b, 5f84ad2 and 20a8894), each with a failing bench or
+unit-level case as its reason: a first segment dropped for no buffer while the SDU it
+supersedes holds the cells it needs (run `segments`), a register access cut by a core reset
+acknowledged with an effect that the reset erased (run `reset_core`), `in_tready` rising
+before the pool is rebuilt after a core reset of one to two and a half core periods (run
+`reset_core`), and a decoder or core reset that moves a Gray pointer while the other side
+still reads it (`make check-fifo-reset`). They were reviewed as R46 to R50.
 
 ## Targets and results
 
