@@ -681,6 +681,9 @@ module slrx_reassembly (
     end
   end
 
+  // The writer's fields load whenever it holds the slot, since cq_valid alone says that an
+  // entry was made. A lend waits on the pool's empty flag, and as a load enable that path
+  // missed setup by 60 ps at global route (run rel12-a).
   always @(posedge clk) begin
     if (cq_free && sweep_entry_valid) begin
       cq_status <= sweep_entry_flushed ? STATUS_FLUSHED : STATUS_EXPIRED;
@@ -696,14 +699,14 @@ module slrx_reassembly (
       cq_length <= {1'b0, victim_held};
       cq_count <= pend_state[95] ? pend_state[127:96] : 32'd0;
       cq_keyed <= pend_state[94];
-    end else if (open_go || lend_go) begin
+    end else if (writer_slot && !step_segment) begin
       cq_status <= open_status;
       cq_index <= act_index;
       cq_key <= act_key;
       cq_length <= {1'b0, act_state[14:0]};
       cq_count <= 32'd0;
       cq_keyed <= act_state[94];
-    end else if (segment_go) begin
+    end else if (writer_slot) begin
       cq_status <= segment_status;
       cq_index <= act_index;
       cq_key <= act_key;
@@ -733,10 +736,10 @@ module slrx_reassembly (
     if (start_evict && victim_open) begin
       release_head <= pend_state[34:27];
       release_tail <= pend_state[42:35];
-    end else if (open_go || lend_go) begin
+    end else if (release_free && !step_segment) begin
       release_head <= act_state[34:27];
       release_tail <= open_tail;
-    end else if (segment_go && segment_release) begin
+    end else if (release_free) begin
       release_head <= new_head;
       release_tail <= current_cell;
     end
