@@ -45,4 +45,63 @@ every bench run passing.
 Run rel12-b
 ===========
 
-Run rel12-b started on a clean checkout of baa36be at 2026-12-26 21:11 UTC.
+Run rel12-b started on a clean checkout of baa36be at 2026-12-26 21:11 UTC. It is also the first
+full build with the post-route clock split of ccbe7ce (gate pins over 52 ps at SS, the branch's
+depth kept). Global route needed 11 extra iterations to clear its overflow (rel12-a: 2) and
+started far from closure, but its repair ended 22.6 ps better than rel11-d's, and detailed
+routing (5,032 s) left 0 violations. Synthesized area differs from rel12-a's by 8 um2, so the
+spread at global route before repair comes from the placement, not from the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, SS unless noted
+     - rel12-b
+     - rel11-d
+   * - tree stage, after repair
+     - +6.8 ps, hold +3.5 ps at FF
+     -
+   * - global route, before repair
+     - -146.8 ps (TNS -6,597.3 ps), overflow 0 after 11 extra iterations
+     - -83.9 ps (TNS -951.5 ps)
+   * - after repair
+     - -10.3 ps (TNS -22.2 ps)
+     - -32.9 ps (TNS -85.1 ps)
+   * - first post-route pass, start (extracted)
+     - +2.1 ps, hold +6.3 ps at FF
+     - -17.7 ps, +7.2 ps
+   * - first pass, end (8 clock leaf splits, 16 nets routed again)
+     - +5.9 ps, hold +0.8 ps at FF
+     -
+   * - second pass, end (33 cells added, 5 resized, 80 nets routed again)
+     - +22.0 ps, hold +3.2 ps at FF
+     - +23.9 ps, +7.2 ps
+
+The frozen design went to GDS by 2026-12-26 23:59 UTC (2 h 48 min from the clean checkout), and
+``signoff run signoff/slrx.toml --record -j 8`` gave **SIGNOFF PASS slrx: 29 passed** (not
+applicable: frozen, antenna, levels, faults, record) in about 33 minutes, with the crossings
+check passing on the FIFO's reset rounds and the core reset's synchronizer in ``clk_reg``. Its
+figures are in ``runs/signoff.csv`` beside rel11-d's ECO rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, frozen design
+     - rel12-b
+     - rel11-d
+   * - setup at SS, hold at FF (estimates)
+     - +22.0 ps, +3.25 ps
+     - +26.2 ps, +3.1 ps
+   * - power at the workload run (estimate)
+     - 27.34 mW
+     - 27.11 mW
+   * - synthesized cells, cell area, wire length
+     - 50,395, 8,325.1 um2, 424,048 um
+     - 50,256, 8,269.7 um2, 420,581 um
+   * - mutants caught
+     - 26 of 30 (survivors 6, 9, 22, 25)
+     - 26 of 30
+
+The own scripts of ``make signoff`` ran after the sign-off (see below), and then the kit-update
+ECO started. The ECO did not finish: the session that ran it ended first, so neither its
+sign-off nor ``--release`` runs of either design were made, and rel12-b is not a release.

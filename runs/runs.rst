@@ -287,6 +287,26 @@ derate, so the timing and power figures of every run are estimates that rest on 
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 8,661 um2 of cells, 31,175.5 um2 die
+   * - rel12-a
+     - 20a8894, clean checkout
+     - the reset and reassembly mends, stopped by the routing stage's bar before detailed
+       routing (worst path through the lend into the completion-queue fields)
+     - -60.3 (global route, repaired)
+     - -1,112.3
+     - +15.0 fast
+     - 0
+     - not routed
+     -
+   * - rel12-b
+     - baa36be, clean checkout
+     - frozen design to GDS by ``make signoff``: SIGNOFF PASS slrx: 29 passed; power
+       27.339 mW; the kit-update ECO did not finish
+     - +22.0
+     - 0
+     - +3.25 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,325 um2 of cells, 31,175.5 um2 die
 
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
@@ -372,4 +392,6 @@ experiments and ``v2_check.rst`` the check rounds' marker classes. The
 post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5, kit-6 and kit-7 and the
 release-bar run on route-6 are in ``eco.rst``, with trial kit-8 (the whole ECO again by one make
 command at 2bc563c, final DEF and netlist byte-identical to kit-7's), and ``slrx_kit6.png`` is kit-6's final layout (kit-7's is the
-same picture); ``signoff.csv`` holds the figures of rel11-d's two sign-offs (release 1.1).
+same picture); ``signoff.csv`` holds the figures of rel12-b's frozen sign-off and rel11-d's ECO
+sign-off (release 1.1). ``rel12.rst`` and ``slrx_rel12b.png`` are runs rel12-a and rel12-b (the
+reset and reassembly mends).

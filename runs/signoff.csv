@@ -3,19 +3,19 @@ slrx,bench_keystream_cycles_per_block,21
 slrx,bench_lookup_interval_cycles,4
 slrx,bench_lookup_latency_cycles,3
 slrx,bench_payload_cycles_per_beat,1
-slrx,cell_area_um2,8269.66
+slrx,cell_area_um2,8325.09
 slrx,core_area_um2,29628.4
 slrx,die_area_um2,31175.5
-slrx,excepted_endpoints,848
+slrx,excepted_endpoints,856
 slrx,exceptions,22
-slrx,hold_slack_ns,0.003055
+slrx,hold_slack_ns,0.003248
 slrx,max_delays_ns,1.16257
 slrx,period_ns,1.16257
-slrx,power_mw,27.1125
-slrx,setup_slack_ns,0.026213
-slrx,synth_cells,50256
-slrx,timed_endpoints,50754
-slrx,wire_length_um,420581
+slrx,power_mw,27.3392
+slrx,setup_slack_ns,0.02203
+slrx,synth_cells,50395
+slrx,timed_endpoints,50738
+slrx,wire_length_um,424048
 slrx_eco,bench_keystream_cycles_per_block,21
 slrx_eco,bench_lookup_interval_cycles,4
 slrx_eco,bench_lookup_latency_cycles,3

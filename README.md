@@ -17,6 +17,16 @@ design's layout is `runs/slrx_rel11d.png`; release 1.0's are `runs/slrx_release1
 
 **Status: release 1.1 is commit baa8fdf, release 1.0 is commit 1291b53.**
 
+**After release 1.1.** The commits after baa8fdf mend four RTL faults at resets and in the cell
+pool (see "RTL freeze" below), time the scan inputs of chains 0 and 1 from `clk_dec` in both SDCs
+with the floorplan check extended to the chain starts, and state in the specification the rules
+that it had left open. That RTL is not yet a release. Run rel12-b (`runs/rel12.rst`), one `make signoff SIGNOFF_FLAGS="--record
+-j 8"` from a clean checkout of baa36be, built the frozen design to GDS and gave **SIGNOFF PASS
+slrx: 29 passed** (setup +22.0 ps at SS, hold +3.25 ps at FF, 27.34 mW, all estimates on the SRAMs'
+typical views); its frozen rows replace rel11-d's in `runs/signoff.csv`. Its kit-update ECO has not been
+run, so neither design is signed off at this RTL, and every figure below is of release 1.1's or
+release 1.0's RTL.
+
 Release 1.1 (power recovery) draws 27.11 mW in the frozen design and 27.52 mW after the
 kit-update ECO (estimates on the SRAMs' typical views, see below) at the bench's workload run, against 44.97 and 45.40 mW in release 1.0 and the
 specification's goal of at most 34.0 mW, at the same function, timing targets and outline. Its
@@ -32,7 +42,7 @@ databases are those of run rel11-d (`runs/rel11d.rst`), on the 15-core AMD EPYC 
   changed); `--release` gives **SIGNOFF PASS slrx_eco: 30 passed** and `make handoff-eco`
   `PASS handoff: 11 views`.
 
-Both sign-offs' figures are in `runs/signoff.csv`. How the databases were built: `make signoff
+Both sign-offs' figures are in `runs/signoff.csv` at baa8fdf (its ECO rows still are). How the databases were built: `make signoff
 SIGNOFF_FLAGS="--record -j 8"` on a clean checkout of 8940165 built the frozen design to
 detailed routing; its first sign-off failed, the post-route stage was fixed (5a05063 to
 731c1b4), and make re-made the stages from the first post-route pass on in the same build folder.
@@ -54,7 +64,7 @@ designs from a clean checkout of that commit with one `make signoff SIGNOFF_FLAG
   at the raised extraction rules (`signoff run signoff/slrx_eco.toml --record`), every own script
   of the ECO passing (0 banned of 58,647 instances, 0.42% of the frozen instances changed).
 
-Both sign-offs' figures are in `runs/signoff.csv`. On the same databases, `signoff run
+Both sign-offs' figures were in `runs/signoff.csv` at 1291b53. On the same databases, `signoff run
 signoff/slrx.toml --release` gave **SIGNOFF PASS slrx: 30 passed** and `signoff run
 signoff/slrx_eco.toml --release` gave **SIGNOFF PASS slrx_eco: 30 passed**.
 `make handoff` and `make handoff-eco` built both designs' hand-off views from the same
