@@ -102,6 +102,13 @@ figures are in ``runs/signoff.csv`` beside rel11-d's ECO rows.
      - 26 of 30 (survivors 6, 9, 22, 25)
      - 26 of 30
 
-The own scripts of ``make signoff`` ran after the sign-off (see below), and then the kit-update
+The own scripts of ``make signoff`` then passed on the final database: ``make power-table``
+(clock tree buffers 2.69 mW, gates 0.12 mW), ``make check-scan`` (16 of 16 chains shifted),
+``make check-reset-x``, ``make check-targets`` (SLVT 10.12%, utilization 56.28% at floorplan and
+63.45% final), ``make check-floorplan`` (chains 0 and 1 start on ``clk_dec``, chains 2 to 15 on
+``clk_core``) and ``make clock-skew``. clk_core at SS has 107.7 ps of skew (301.5 to 409.1 ps,
+1,712 tree buffers and inverters), against rel11-d's 106.0 ps (314.1 to 420.1 ps, 1,641), so in
+a full build the post-route split of ccbe7ce brought the latest arrival 11 ps earlier but not
+the skew down. Gate pins are at most 39.6 ps and register pins 23.9 ps at TT. Then the kit-update
 ECO started. The ECO did not finish: the session that ran it ended first, so neither its
 sign-off nor ``--release`` runs of either design were made, and rel12-b is not a release.
