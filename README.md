@@ -313,8 +313,9 @@ hand-off views.
   behind a delay or balance buffer (`flow/eco.tcl`, reviewed as R40 to R45): in a trial of the
   first post-route pass on rel11-d's routed database it gave 82.2 ps of skew and 313.2 to
   395.4 ps of arrival where release 1.1's stage gave 104.0 ps and 314.3 to 418.2 ps, with setup
-  unchanged and hold at FF +4.6 ps instead of +1.5 ps (`runs/clock_tree.rst`). That change has
-  not been through a full build, sign-off or ECO. clk_dec's skew is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33,
+  unchanged and hold at FF +4.6 ps instead of +1.5 ps (`runs/clock_tree.rst`). In the first full
+  build with it, run rel12-b at the RTL after release 1.1, the frozen design gave 107.7 ps of skew
+  at SS, 301.5 to 409.1 ps, with 1,712 tree buffers (`runs/rel12.rst`); no ECO has run with it. clk_dec's skew is 27.5 ps at SS (1.0: 18.5 ps). The tree-stage findings R33,
   R34, R37 and R38 of `doc/design_review.rst` have no fix in the tree stage.
 - **Release 1.1 was not rebuilt by one command from a clean checkout.** Its databases come from
   one build folder in which make re-made the post-route stages after their fixes and then built
