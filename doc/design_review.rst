@@ -449,7 +449,9 @@ change and the trial's logs and timed the trial's, rel11-d's frozen and rel11-d'
        the ECO, where it can't be split. The comment's 2.4 ps was only the worst pin's rise.
      - serious
      - The gate trigger is 52 ps at SS (ef9f685), and the comment gives the ratio and the rise.
-     - trial of ccbe7ce on rel11-d's routed database (``runs/clock_tree.rst``); no ECO run yet
+     - trial of ccbe7ce on rel11-d's routed database (``runs/clock_tree.rst``); run rel12-b
+       (``runs/rel12.rst``): gate pins at most 39.6 ps at TT in the frozen design and 40.1 ps in
+       its ECO
    * - R41
      - The bypassing buffer stood at the moved pins' centre, 44 um from the bypassed buffer, so
        the upstream net gained a long branch: a gate on it rose from 28.9 to 40.7 ps at SS, and

@@ -233,92 +233,107 @@ inputs need up to 29 ps more setup, and ``in_tvalid`` 30 ps less. Hold at the po
 at most 14.2 ps (``eg_desc_tready`` at SS, a larger hold time). No port, clock or pin position
 changed: the ECO's sign-off keeps pins, pin order and outline as frozen.
 
-Release 1.1 at the ports
+Release 1.2 at the ports
 ========================
 
-From ``ports.txt`` of the hand-off views of runs rel11-c (``runs/rel11c.rst``) and rel11-d
-(``runs/rel11d.rst``, release 1.1): ``make handoff`` on each frozen final database and ``make
-handoff-eco`` on each kit-update ECO, each ending ``PASS handoff: 11 views``. Figures as in the
-table above (ps, fF, 5 fF output load).
+From ``ports.txt`` of the hand-off views of runs rel11-d (``runs/rel11d.rst``, release 1.1) and
+rel12-b (``runs/rel12.rst``, release 1.2): ``make handoff`` on each frozen final database and
+``make handoff-eco`` on each kit-update ECO, each ending ``PASS handoff: 11 views``. Figures as
+in the table above (ps, fF, 5 fF output load).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - frozen (release-1)
-     - frozen (rel11-c)
-     - ECO (rel11-c)
      - frozen (rel11-d)
      - ECO (rel11-d)
+     - frozen (rel12-b)
+     - ECO (rel12-b)
    * - clk_core insertion delay, SS / FF
      - 233.3-369.0 / 143.9-226.6
-     - 268.1-462.5 / 175.3-265.8
-     - 278.0-474.1 / 182.1-272.5
      - 277.7-424.2 / 169.8-244.5
      - 286.7-430.2 / 171.9-246.0
+     - 262.3-415.0 / 160.3-244.0
+     - 271.8-418.5 / 165.8-245.9
    * - clk_dec insertion delay, SS
      - 152.2-194.9
-     - 154.3-195.0
-     - 155.7-195.9
      - 155.8-202.6
      - 157.3-204.5
+     - 152.9-200.7
+     - 154.5-203.4
    * - clk_reg insertion delay, SS
      - 112.2-136.1
-     - 111.7-136.0
-     - 112.1-136.9
      - 111.9-136.5
      - 112.2-137.2
+     - 112.1-136.0
+     - 112.4-136.6
    * - ``eg_desc_tdata`` clock to output, SS / FF
      - 409.2-649.0 / 240.9-352.7
-     - 479.7-586.8 / 285.0-328.4
-     - 490.8-600.3 / 291.9-335.9
      - 465.7-566.3 / 276.4-316.2
      - 474.4-580.6 / 282.0-324.3
+     - 418.0-612.8 / 246.6-332.6
+     - 425.4-623.0 / 250.9-338.3
    * - ``eg_tdata`` clock to output, SS
      - 481.9-512.3
-     - 525.4-550.9
-     - 536.7-565.4
      - 501.4-526.4
      - 509.1-534.3
+     - 486.3-536.3
+     - 494.0-548.6
    * - ``eg_tready`` setup / hold, SS
      - 233.4 / 149.9
-     - 145.9 / 232.7
-     - 158.5 / 250.4
      - 230.6 / 218.7
      - 246.2 / 222.0
+     - 224.7 / 102.5
+     - 242.7 / 94.1
    * - ``eg_desc_tready`` setup / hold, SS
      - 245.9 / 188.7
-     - 194.6 / 263.0
-     - 193.1 / 267.5
      - 212.4 / 201.9
      - 229.1 / 211.2
+     - 228.2 / 200.0
+     - 242.3 / 204.0
    * - ``in_tvalid`` setup / hold, SS
      - 494.5 / 5.2
-     - 419.5 / 50.2
-     - 456.9 / 57.5
      - 416.2 / 49.3
      - 450.2 / 57.5
+     - 413.3 / 47.6
+     - 366.3 / 56.3
    * - ``in_tdata`` setup / hold, SS; pin capacitance
      - 63.7 / 93.5; 7.50
-     - 70.7 / 93.0; 7.50
-     - 69.6 / 94.4; 8.59
      - 79.7 / 102.5; 7.01
      - 79.2 / 104.4; 8.12
+     - 69.1 / 102.7; 6.32
+     - 69.0 / 104.7; 7.12
    * - ``scan_out`` (clk_core) clock to output, SS; pin capacitance
      - 399.8-450.2; 29.61
-     - 458.2-564.8; 36.21
-     - 465.6-588.7; 35.31
      - 424.8-520.0; 44.57
      - 435.7-539.6; 51.17
+     - 403.6-512.9; 46.15
+     - 414.1-531.8; 50.85
+   * - ``scan_in`` (clk_dec, chains 0 and 1) setup, SS
+     - (timed from clk_core)
+     - (timed from clk_core)
+     - (timed from clk_core)
+     - 14.9
+     - 16.6
+   * - ``rst_core_n`` recovery to clk_reg, SS
+     - (no clk_reg arc)
+     - (no clk_reg arc)
+     - (no clk_reg arc)
+     - -57.4
+     - -54.4
 
-Release 1.1's views are run rel11-d's. Its clk_core tree arrives later than release 1.0's
-(latest 424.2 ps at SS in the frozen views and 430.2 ps in the ECO's, against 369.0 ps),
-because the SRAM and register clock gates lengthen the gated branches and the free registers'
-tree is padded to match. Against release 1.0's frozen views, ``eg_tdata`` leaves 14 to 20 ps
-later, the ready inputs need 13 to 69 ps more hold at SS, and ``eg_desc_tready``'s setup falls
-by 34 ps; the ECO's views are a further 7 to 14 ps later at the data outputs. A chip top built on
-release 1.0's views must be timed again on 1.1's. Run rel11-c's columns are the tree that
-release 1.1 first had (up to 462.5 ps), kept as a record.
+Release 1.2's views are run rel12-b's. Against release 1.1's frozen views, its clk_core tree
+arrives 9 ps earlier at the latest pin at SS (415.0 against 424.2 ps) and ``eg_tready`` needs
+116 ps less hold at SS (102.5 against 218.7 ps); ``eg_desc_tdata``'s latest output is 47 ps
+later at SS (612.8 against 566.3 ps). Two arcs are new: ``scan_in[0]`` and ``scan_in[1]`` are
+timed from ``clk_dec`` (chains 0 and 1 start on decoder flops), and ``rst_core_n`` reaches
+``clk_reg`` through the register side's reset synchronizer, so it has a recovery arc there as
+well as to ``clk_core`` and ``clk_dec``. The ECO's views are a further 7 to 12 ps later at the data outputs at SS,
+and ``in_tvalid`` needs 47 ps less setup. A chip top built on release 1.1's views must be timed
+again on 1.2's. Release 1.1's tree arrived later than release 1.0's because the SRAM and
+register clock gates lengthen the gated branches and the free registers' tree is padded to
+match.
 
 Resets
 ======

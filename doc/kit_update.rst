@@ -208,3 +208,51 @@ SRAMs' typical view (``tt_1.0_25.0``), which every corner uses with a 10% derate
 The ECO's sign-off at the raised rules (``make signoff-eco SIGNOFF_FLAGS="--record -j 8"``, part
 of ``make signoff``) gives **SIGNOFF PASS slrx_eco: 29 passed**, and ``make check-banned`` finds
 0 banned of 58,654 instances.
+
+Release 1.2
+===========
+
+Run rel12-b (``runs/rel12.rst``) applied the update to release 1.2's frozen design (the reset
+and reassembly mends, scan inputs of chains 0 and 1 on ``clk_dec``, and the post-route clock
+split that keeps the branch's depth). It replaced 18,986 banned instances (17,325 RVT, 181 LVT,
+1,480 SLVT), 1,048 of them re-expressed with two cells (26,108 extra sites, 380.7 um2), and
+started from -54.9 ps of setup at SS with 109 slew and capacitance misses. The stages are those
+of release 1.1: the first pass reached +5.3 ps on estimates, the whole-die route ended at
+-37.7 ps extracted, the second pass at +2.0 ps and the third at +15.4 ps; the fix stage's check
+found 10 real markers after the third pass, routed them again, and found none in its second
+round. Timing and power figures here are estimates on the SRAMs' typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the update (rel12-b, frozen)
+     - update applied, no repair (rel12-b, ECO start)
+     - after the ECO (rel12-b, ECO)
+   * - setup WNS / TNS at SS
+     - +22.0 / 0 ps
+     - -54.9 / -804.4 ps
+     - +15.4 ps / 0 (sign-off worst over the corners)
+   * - hold WNS at SS / FF
+     - +24.7 / +3.25 ps
+     - +23.6 / +1.4 ps
+     - +21.4 / +6.65 ps (sign-off)
+   * - signal slew and capacitance misses
+     - none
+     - 109 pins or nets at SS or FF
+     - none (sign-off electrical)
+   * - clock-pin slew at TT
+     - 23.9 ps on registers, 39.6 ps on gates (limit 55 ps)
+     - not timed
+     - 24.3 ps on registers (limit 60 ps), 40.1 ps on gates; the tree was left as frozen
+   * - power at the workload run (goal at most 34.0 mW), estimate
+     - 27.34 mW
+     -
+     - 27.75 mW
+   * - changed instances against the frozen database, replacements left out
+     -
+     -
+     - 0.49% (284 of 58,174: 122 resized, 162 added), limit under 10%; macros and special wiring as frozen
+
+The ECO's sign-off at the raised rules (``make signoff-eco SIGNOFF_FLAGS="--record -j 8"``)
+gives **SIGNOFF PASS slrx_eco: 29 passed**, and ``make check-banned`` finds 0 banned of 59,376 instances.

@@ -180,3 +180,66 @@ within 0.01 mW of rel11-b's. Its kit-update ECO (``make power-table`` on the ECO
 raised rules) draws 27.52 mW, 0.41 mW more than the frozen design: 0.21 mW in the logic and 0.12 mW in the
 other buffers, whose counts the update's two-cell replacements and the ECO's repairs raised, and
 0.06 mW in the tree buffers, whose cells are as frozen, at the raised rules.
+
+Release 1.2
+===========
+
+Run rel12-b (``runs/rel12.rst``) is release 1.2: the reset and reassembly mends and the
+post-route clock split that keeps the branch's depth. ``make power-table`` on its frozen
+sign-off and on its ECO's sign-off (the raised rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rel12-b (mW)
+     - rel12-b instances
+     - rel12-b ECO (mW)
+     - rel12-b ECO instances
+   * - SRAMs, the limits' added power
+     - 16.00
+     - 8
+     - 16.00
+     - 8
+   * - SRAMs, Liberty
+     - 4.15
+     - 8
+     - 4.16
+     - 8
+   * - flops and latches
+     - 2.25
+     - 11,894
+     - 2.27
+     - 11,894
+   * - clock tree buffers
+     - 2.69
+     - 1,891
+     - 2.75
+     - 1,891
+   * - clock gates
+     - 0.12
+     - 207
+     - 0.12
+     - 207
+   * - other buffers and inverters
+     - 0.99
+     - 15,330
+     - 1.11
+     - 15,536
+   * - logic
+     - 1.13
+     - 28,844
+     - 1.34
+     - 29,848
+   * - total
+     - 27.34
+     -
+     - 27.75
+     -
+
+Against release 1.1 (rel11-d), the frozen design draws 0.23 mW more: 0.16 mW in the clock tree
+buffers (1,891 against 1,819 over the three clocks, with the post-route split's buffers) and
+0.05 mW in the flops; the other parts are within 0.02 mW. The ECO draws 0.41 mW more than the
+frozen design, as in release 1.1: 0.21 mW in the logic and 0.12 mW in the other buffers, whose
+counts the update's two-cell replacements and the ECO's repairs raised, and 0.06 mW in the tree
+buffers, whose cells are as frozen, at the raised rules. Both stay under the goal of 34.0 mW.

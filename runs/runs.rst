@@ -299,14 +299,25 @@ derate, so the timing and power figures of every run are estimates that rest on 
      -
    * - rel12-b
      - baa36be, clean checkout
-     - frozen design to GDS by ``make signoff``: SIGNOFF PASS slrx: 29 passed; power
-       27.339 mW; the kit-update ECO did not finish
+     - release 1.2's frozen design to GDS by ``make signoff``: SIGNOFF PASS slrx: 29 passed,
+       recorded; ``--release`` 30 passed; power 27.339 mW; every own script passes
      - +22.0
      - 0
-     - +3.25 fast
+     - +24.7 slow, +3.25 fast
      - 0
      - 0 router markers; routing, drc and lvs pass
      - 8,325 um2 of cells, 31,175.5 um2 die
+   * - rel12-b ECO
+     - baa36be; rel12-b's frozen database
+     - kit update to GDS by ``make signoff-eco`` in the same folder after the session stop: raised
+       rules, SIGNOFF PASS slrx_eco (29 passed), recorded; ``--release`` 30 passed; power
+       27.745 mW; 0.49% of instances changed; every own script passes
+     - +15.4
+     - 0
+     - +21.4 slow, +6.65 fast
+     - 0
+     - 0 router markers; routing, drc and lvs pass
+     - 8,727 um2 of cells, 31,175.5 um2 die
 
 From run route-4 on, each row's clock figures come from ``make clock-skew`` on the final
 database over every register and SRAM clock pin of the domain (clk_core at the slow corner):
@@ -365,6 +376,12 @@ database over every register and SRAM clock pin of the domain (clk_core at the s
    * - release-1, kit-update ECO, raised rules
      - 277.2 / 323.8 / 379.4
      - 102.2
+   * - rel12-b
+     - 301.5 / 331.4 / 409.1
+     - 107.7
+   * - rel12-b, kit-update ECO, raised rules
+     - 312.7 / 342.5 / 414.8
+     - 102.2
 
 Runs route-1 to route-3 have clock trees. Route-1's setup and hold come from global-route
 parasitics; route-2's and route-3's from OpenRCX extraction of the routed database
@@ -392,6 +409,7 @@ experiments and ``v2_check.rst`` the check rounds' marker classes. The
 post-route ECO stage's trials, the kit-update trials kit-2, kit-4, kit-5, kit-6 and kit-7 and the
 release-bar run on route-6 are in ``eco.rst``, with trial kit-8 (the whole ECO again by one make
 command at 2bc563c, final DEF and netlist byte-identical to kit-7's), and ``slrx_kit6.png`` is kit-6's final layout (kit-7's is the
-same picture); ``signoff.csv`` holds the figures of rel12-b's frozen sign-off and rel11-d's ECO
-sign-off (release 1.1). ``rel12.rst`` and ``slrx_rel12b.png`` are runs rel12-a and rel12-b (the
-reset and reassembly mends).
+same picture); ``signoff.csv`` holds the figures of rel12-b's frozen and ECO
+sign-offs (release 1.2). ``rel12.rst``, ``slrx_rel12b.png`` and ``slrx_rel12b_eco.png`` are runs
+rel12-a and rel12-b (release 1.2: the reset and reassembly mends, the frozen design and its
+kit-update ECO).
