@@ -216,15 +216,16 @@ Test plan
        periods swept one core cycle at a time across a ``KEY3`` write, a ``DEFAULT_CONFIG``
        read and an install; 24 core resets of 1.2 and 2.2 core periods, each met by a block
        of twenty PDUs offered at the release; ``TICK_DIVIDER`` written with bit 15 set and
-       read back; a core reset of 2.2 core periods swept one core cycle at a time over the
-       24 cycles from the acceptance of a one-beat block with V not 0
+       read back; core resets of 2.2 core periods swept one core cycle at a time over the
+       24 cycles from the acceptance of a one-beat block, one sweep with V not 0 and one with
+       a subPDU of a skipped LCID
      - case 2
      - the rest of the block discarded, registers back to reset values, the next blocks
        clean, valids low in reset, the write applied after the reset; an access whose
        ``reg_ack`` had not risen served again after the release, one whose ``reg_ack`` had
-       risen not repeated; ``BLOCKS_MALFORMED`` and ``BLOCKS`` read 0 after each release of
-       the malformed-block sweep, whether the parser counted the block before the reset or
-       the reset dropped it
+       risen not repeated; ``BLOCKS_MALFORMED`` or ``SUBPDUS_SKIPPED``, and ``BLOCKS``,
+       read 0 after each release of the one-beat sweeps, whether the parser counted the
+       block before the reset or the reset dropped it
    * - ``reset_reg``
      - a register reset while a flush waits on a held ``eg_desc_tready``, a read in the
        first ``clk_reg`` cycle after the release; register resets while idle
@@ -232,15 +233,16 @@ Test plan
      - the read returns the value written before, no stale acknowledge, flushed
        descriptors, contexts invalid afterwards
 
-The malformed-block sweep of ``reset_core`` is there for the parser's event flags, which
-must clear in reset: a flag that stands through a core reset reaches the event counters at
-the release. On the RTL of release 1.2 under Verilator, the sweep's reset meets the parser's
-event at offset 3 (3 core cycles after the cycle in which the bench sees the beat accepted),
-and did so in each of four passes of the sweep tried with the clocks at other phases. With
-the reset of ``ev_block_malformed`` removed from ``slrx_parser.v``, the read of
-``BLOCKS_MALFORMED`` after that offset sees 1 where 0 is expected and run ``reset_core``
-fails; with the reset of ``ev_block`` removed, the read of ``BLOCKS`` does. No such trial
-was made for ``ev_subpdu_skipped``: the sweep's block has no subPDU.
+The one-beat sweeps of ``reset_core`` are there for the parser's event flags, which must
+clear in reset: a flag that stands through a core reset reaches the event counters at the
+release. On the RTL of release 1.2 under Verilator, a sweep's reset meets the parser's
+event at offset 3 for the block with V not 0 and at offset 4 for the skipped subPDU (core
+cycles after the cycle in which the bench sees the beat accepted), and did so in each of
+four passes of the sweeps tried with the clocks at other phases. With the reset of
+``ev_block_malformed`` removed from ``slrx_parser.v``, the read of ``BLOCKS_MALFORMED``
+after that offset sees 1 where 0 is expected and run ``reset_core`` fails; with the reset
+of ``ev_subpdu_skipped`` removed, the read of ``SUBPDUS_SKIPPED`` does, and with the reset
+of ``ev_block`` removed, the read of ``BLOCKS`` does in both sweeps.
 
 Figures
 =======

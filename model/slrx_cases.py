@@ -1166,30 +1166,34 @@ def reset_core():
     run.cell_audit()
 
     access_resets(run)
-    malformed_resets(run, keys[4])
+    event_resets(run, keys[4])
     run.finish()
     return run
 
 
-# The parser's event for a block starts some core cycles after the block's one beat is
-# accepted; the sweep's offsets run well past that latency on both sides.
-MALFORMED_RESET_OFFSETS = 24
+# The parser's events for a block start some core cycles after the block's one beat is
+# accepted; the sweeps' offsets run well past that latency on both sides.
+EVENT_RESET_OFFSETS = 24
 
 
-def malformed_resets(run, key):
-    """A core reset of 2.2 core periods swept one core cycle at a time across a one-beat
-    block with V not 0, from the cycle its beat is accepted. Whether the parser counted the
-    block before the reset or the FIFO dropped it, the counters read 0 after the release."""
+def event_resets(run, key):
+    """Core resets of 2.2 core periods swept one core cycle at a time across a one-beat
+    block, from the cycle its beat is accepted: first a block with V not 0, then a block
+    whose one subPDU has an LCID that is skipped. Whether the parser counted the block
+    before the reset or the FIFO dropped it, the counters read 0 after the release."""
     source, destination, lcid = key
-    for offset in range(MALFORMED_RESET_OFFSETS):
-        start_beats = run.beats_sent
-        run.block(source, destination, [], raw=bytes([0x10, 0x00, offset, 0x00]), lost=True)
-        run.op("wait_ingress", start_beats + 1, 20000)
-        run.wait_core(offset)
-        run.core_reset(hold=2)
-        run.poll("STATUS", 1, 1)
-        run.read("BLOCKS_MALFORMED")
-        run.read("BLOCKS")
+    sweeps = ((bytes([0x10, 0x00, 0x00, 0x00]), ("BLOCKS_MALFORMED", "BLOCKS")),
+              (build_raw(source, destination, [(25, bytes(4))]), ("SUBPDUS_SKIPPED", "BLOCKS")))
+    for raw, counters in sweeps:
+        for offset in range(EVENT_RESET_OFFSETS):
+            start_beats = run.beats_sent
+            run.block(source, destination, [], raw=raw, lost=True)
+            run.op("wait_ingress", start_beats + 1, 20000)
+            run.wait_core(offset)
+            run.core_reset(hold=2)
+            run.poll("STATUS", 1, 1)
+            for name in counters:
+                run.read(name)
 
 
 def reset_reg():
